@@ -1,0 +1,32 @@
+{
+  "top": "nlpc_top",
+  "files": [
+    "rtl/nlpc_pkg.sv",
+    "rtl/nlpc_clock_gate.sv",
+    "rtl/nlpc_sync.sv",
+    "rtl/nlpc_reset_sync.sv",
+    "rtl/nlpc_coef_ram.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "bench": {
+    "top": "nlpc_tb",
+    "files": ["tb/nlpc_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/nlpc_model.py",
+  "macros": ["fakeram_256x128", "nlpc_tile"],
+  "platform": "asap7",
+  "flow": {"config": "flow/nlpc_top/config.mk", "sdc": ["constraints/nlpc_top.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,143 @@
+===========================
+Scilly-NLPC Plan Review
+===========================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Every finding below was fixed in the plan before the RTL was
+written, and the specification carries each fix. The table gives the failing
+case, its severity, the fix and the test or run that covers it. Runs of the
+top-level testbench are named by their plusargs. A run marked *layout* needs a
+placed or routed database and is not available before layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The active set sits behind a clock gate opened only by the copy
+       strobe. A core reset clears the swap flags, so the gate stays shut and
+       the old set stays in service. A valid flag gated by the previous
+       stage's valid stays high through an input gap.
+     - high
+     - Gates in front of reset flip-flops are also enabled by the reset.
+       Valid and swap flags run on the free clock. The copy enable is valid
+       and swap of the same word.
+     - ``test=reset`` (reset after a swap, outputs equal 64 times the level),
+       ``test=swap`` (gap with a marker in flight); gate simulation from
+       random starts (*layout*)
+   * - R2
+     - With ``rst_n`` low and ``clk`` stopped, an AHB transfer waits for an
+       acknowledge that never comes. With ``clk`` running, a request raised
+       just before the reset is executed by the freshly reset core.
+     - high
+     - ``rst_n`` has its own synchronizer into ``hclk``. While it shows
+       reset, transfers end with ERROR and a waiting transfer withdraws its
+       request. Each side waits to see the other's handshake signal low once
+       after its own reset.
+     - ``test=reset`` (``rst_n`` in each cycle of a transfer, ``clk``
+       running and stopped, access right after release)
+   * - R3
+     - A synchronized fabric reset keeps the slave in reset for the first
+       address phase after release, and that write is lost with OKAY.
+     - medium
+     - ``hresetn`` is released synchronously as AHB-Lite defines it, with no
+       synchronizer on its release.
+     - ``test=fabric_reset`` (write and read in the first cycle after release)
+   * - R4
+     - An armed set cannot be withdrawn, so a framer that marks once per
+       configuration puts a stale set into service.
+     - medium
+     - A request while a set is armed disarms it and loads the new set.
+       Requests are refused only while a swap is in flight. A marker beats a
+       request at the same edge.
+     - ``test=swap`` (reload before a marker, marker and request at one edge)
+   * - R5
+     - A window register beside the tile drives a first-stage tile
+       flip-flop over a few um, which misses hold at FF if the tile's
+       registers are clocked late, and the top's check against the tile's
+       Liberty reads better than flat timing.
+     - medium
+     - Tile budgets cover hold (inputs change from 0 ps, outputs hold
+       60 ps). Tile views are written one corner per session without a
+       driving cell on the clock. The top's tree is balanced to the routed
+       tile's insertion delay.
+     - flat timing of the whole block at SS and FF, both modes (*layout*)
+   * - R6
+     - With one source point per bump at a 50 um pitch, the top's own drop
+       exceeds its share.
+     - high
+     - Each bump is modelled as points along the M9 straps under its pad.
+       The 3% is shared as 2.5% for the top and 0.5% for the tile.
+     - ``signoff`` ir at both levels and the sum of the two drops
+       (*layout*)
+   * - R7
+     - Tile and die area were underestimated once full scan and growth in
+       the flow are counted.
+     - medium
+     - Tiles of about 52 x 115 um, a die of about 510 x 255 um, recomputed
+       from the placed area at the first synthesis.
+     - trial placement of both levels and the floorplan check (*layout*)
+   * - R8
+     - The synchronized core reset cannot reach the far tiles within a
+       tile's input budget.
+     - low
+     - The reset is registered again beside each tile, and that stage
+       counts in the reset's release lag.
+     - placed timing of the reset distribution (*layout*); ``test=reset_min``
+   * - R9
+     - A loader read between the read and the write of a read-modify-write
+       patches the wrong word.
+     - low
+     - A read-modify-write is granted as one unit, and every read word is
+       registered in the cycle after the read.
+     - ``test=ahb`` (coefficient writes during a running load, every word
+       read back)
+
+2. Second review
+================
+
+A second reading of the plan raised the cases below. Each has a directed
+test, and the outcome is recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ``hresetn`` falls inside the setup window of the ``hclk`` edge that
+       captures a coefficient write. Some bridge flip-flops see the reset
+       and others do not, and a request with a mixed payload can be high for
+       a whole ``hclk`` period, long enough for the core to execute it.
+     - high
+     - The fabric side's reset is asserted only once a two-flop synchronized
+       copy of ``hresetn`` is low too, so every flip-flop sees it at the same
+       edge, and release stays immediate. A request is raised two cycles
+       after its last payload capture, and only while that copy shows no
+       reset. RTL simulation has no setup window, so the test checks the
+       sequence, not metastability.
+     - ``test=fabric_reset`` (``hresetn`` falling in each cycle of a
+       transfer, every word read back)
+   * - S2
+     - After a short fabric reset, a new transfer sees the acknowledge low
+       before the old transfer's acknowledge has risen, and takes it as its
+       own.
+     - medium
+     - The minimum ``hresetn`` length (16 ``hclk`` periods with ``clk``
+       running) covers the longest bridge access, including the acknowledge
+       returning low. Request and payload stay unchanged while the request
+       is high.
+     - ``test=reset_min`` (``hresetn`` at its minimum length in each cycle of
+       a transfer)
