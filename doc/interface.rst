@@ -104,6 +104,19 @@ Core enters reset while the transfer waits      ERROR; the request is withdrawn
 Register or coefficient word, core running      OKAY after the crossing
 =============================================== ===============================
 
+Without contention a transfer completes in about 7 to 9 ``hclk`` cycles from
+its address phase, as listed in the following table. A cycle more or less is
+possible, because the clocks are asynchronous.
+
+=============================== ==============
+Transfer                        ``hclk`` cycles
+=============================== ==============
+Register read                   7
+Register write                  8
+Coefficient read                7
+Coefficient write               9
+=============================== ==============
+
 An ERROR response takes two cycles, ``hresp`` high with ``hreadyout`` low and
 then both high, as AHB-Lite defines it. ``hrdata`` carries the read data in
 the last cycle of an OKAY read and is zero in every other cycle.
@@ -141,7 +154,8 @@ Address     Name         Access Fields
 0x1010      CONFIG       RO     7:0 NUM_PAIRS, 15:8 latency in cycles (9)
 =========== ============ ====== =====================================================
 
-Fields not listed read 0. BUSY is high while a load runs. ARMED is high from
+Fields not listed read 0. LOAD reads back ARMED_SET, so a refused write
+leaves it unchanged. BUSY is high while a load runs. ARMED is high from
 the end of a load until a marker is accepted or a new request is taken.
 ARMED_SET is the set of the latest load that was taken. SWAP_PENDING is high
 while an accepted swap is in flight (stages 1 to 6). ACTIVE_SET is the set
@@ -170,6 +184,19 @@ Coefficient write to the set being loaded      Bridge and loader are serialized 
 Core reset during a transfer                   ERROR response; an SRAM word is written whole or not
 Fabric reset during a transfer                 The transfer is completed or dropped as a whole
 ============================================== =======================================================
+
+The cases are settled at clock edges as follows. The bridge writes LOAD at
+edge n. The armed set is cleared at edge n, so a marker sampled at edge n
+still finds it armed and is accepted, and markers from edge n+1 on are
+dropped until the new set is armed. The request is judged at edge n+1: it is
+refused if SWAP_PENDING was high before edge n or a marker was accepted at
+edge n. BUSY is high from edge n+1, and ARMED rises 5 + ``COEF_BEATS`` cycles
+after edge n (9 cycles at 20 pairs), at the edge where the last beat is
+written into the tiles' shadow registers. The loader reads word 2s+1 even
+where the used bits end in word 2s. ACTIVE_SET and ACTIVE_LOADED change one
+edge after the marker is accepted. A FLAGS write that clears a flag at the
+edge where the same event occurs again leaves the flag set, and a DROP_COUNT
+write at the edge of a drop leaves the count at 1.
 
 Software can poll STATUS and retry a refused load. A marker that meets a
 running load (BUSY) is dropped, because no set is armed.

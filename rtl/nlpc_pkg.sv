@@ -17,11 +17,75 @@ package nlpc_pkg;
   localparam int MAX_PAIRS = 28;
   localparam int NUM_PAIRS = 20;
 
-  // Ranked pair table: offsets m and n of each retained pair
-  localparam int PAIR_M [MAX_PAIRS] = '{ 1, -1,  1,  2, -2,  3, -3,  4, -4,  4, -4,  4, -4,
-                                         2, -2,  2, -2,  3, -3,  3, -3,  3, -3,  5, -5,  5, -5,  6};
-  localparam int PAIR_N [MAX_PAIRS] = '{ 1, -1, -1,  1, -1,  2, -2,  2, -2,  3, -3,  4, -4,
-                                        -1,  1,  2, -2,  1, -1, -1,  1,  3, -3,  1, -1,  3, -3,  2};
+  // Ranked pair table: offset m of each retained pair
+  function automatic int pair_m(input int rank);
+    case (rank)
+       0:      return  1;
+       1:      return -1;
+       2:      return  1;
+       3:      return  2;
+       4:      return -2;
+       5:      return  3;
+       6:      return -3;
+       7:      return  4;
+       8:      return -4;
+       9:      return  4;
+      10:      return -4;
+      11:      return  4;
+      12:      return -4;
+      13:      return  2;
+      14:      return -2;
+      15:      return  2;
+      16:      return -2;
+      17:      return  3;
+      18:      return -3;
+      19:      return  3;
+      20:      return -3;
+      21:      return  3;
+      22:      return -3;
+      23:      return  5;
+      24:      return -5;
+      25:      return  5;
+      26:      return -5;
+      27:      return  6;
+      default: return 0;
+    endcase
+  endfunction
+
+  // Ranked pair table: offset n of each retained pair
+  function automatic int pair_n(input int rank);
+    case (rank)
+       0:      return  1;
+       1:      return -1;
+       2:      return -1;
+       3:      return  1;
+       4:      return -1;
+       5:      return  2;
+       6:      return -2;
+       7:      return  2;
+       8:      return -2;
+       9:      return  3;
+      10:      return -3;
+      11:      return  4;
+      12:      return -4;
+      13:      return -1;
+      14:      return  1;
+      15:      return  2;
+      16:      return -2;
+      17:      return  1;
+      18:      return -1;
+      19:      return -1;
+      20:      return  1;
+      21:      return  3;
+      22:      return -3;
+      23:      return  1;
+      24:      return -1;
+      25:      return  3;
+      26:      return -3;
+      27:      return  2;
+      default: return 0;
+    endcase
+  endfunction
 
   // Coefficient set layout
   localparam int SCALE_BITS = 4;
