@@ -117,11 +117,12 @@ module nlpc_ahb_slave (
           state_next = REQUEST;
         end
       end
+      // A core reset wins over an acknowledge seen in the same cycle
       REQUEST: begin
-        if (acknowledge_sync) begin
-          state_next = IDLE;
-        end else if (!core_running) begin
+        if (!core_running) begin
           state_next = ERROR_FIRST;
+        end else if (acknowledge_sync) begin
+          state_next = IDLE;
         end
       end
       ERROR_FIRST: begin
@@ -133,7 +134,7 @@ module nlpc_ahb_slave (
     endcase
   end
 
-  assign read_done = (state == REQUEST) & acknowledge_sync & ~bus_write;
+  assign read_done = (state == REQUEST) & acknowledge_sync & core_running & ~bus_write;
 
   always_ff @(posedge hclk) begin
     if (!fabric_rst_n) begin
