@@ -59,8 +59,20 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=extremes",
+      "+test=swap",
+      "+test=conflict",
+      "+test=ahb",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=vectors",
+      "+test=reset_min +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_min +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=reset_min +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/specification.rst",

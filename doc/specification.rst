@@ -60,10 +60,12 @@ over the first ``NUM_PAIRS`` entries of the pair table (section 2.4).
 Tx equals x(m)x(n)conj(x(m+n)) + y(m)x(n)conj(y(m+n)), and Ty mirrors it with
 x and y exchanged, so one factor serves both outputs exactly.
 
-Worst-case magnitudes, which fix the widths, are given in the following table.
+Bounds on the magnitudes, which fix the widths, are given in the following
+table. They are products of the component bounds, so they are not all
+reached (an S component and its partner cannot both be 36).
 
 ========================== ============= =====================
-Quantity                   Largest value Width (signed, bits)
+Quantity                   Bound         Width (signed, bits)
 ========================== ============= =====================
 Product of two levels      9             5
 S, each component          36            7
@@ -83,8 +85,11 @@ infinity:
     r = floor((Σ + h) / 2^s),   h = 2^(s-1) for s > 0, h = 0 for s = 0
 
 The result component is 64 times the lane's own level at offset 0 minus r,
-saturated to a signed 10-bit value (-512 to +511). For example, with level +1,
-Σ = -3 and s = 1, r = floor(-2/2) = -1 and the result is 65.
+saturated to a signed 10-bit value (-512 to +511). For example, Σ = -12 at
+s = 3 is -1.5, a tie, and rounds to r = floor(-8/8) = -1, so with level +1
+the result is 65. Every sum is a multiple of 4, because each product of two
+levels is odd and S adds four of them, so scales 1 and 2 never round and ties
+occur from scale 3 on.
 
 2.4 Retained pairs
 ------------------

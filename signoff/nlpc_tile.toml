@@ -11,6 +11,14 @@ odb   = "build/nlpc_tile/results/asap7/nlpc_tile/base/6_final.odb"
 gds   = "build/nlpc_tile/results/asap7/nlpc_tile/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The tile's bench is the top's, where the SRAM stands beside the tile
+[[macro]]
+name = "fakeram_256x128"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
