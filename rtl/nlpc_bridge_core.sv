@@ -155,9 +155,8 @@ module nlpc_bridge_core (
   assign ram_address    = address[11:4];
   assign read_lane      = ram_read_data[32*lane +: 32];
 
-  always_comb begin
-    merged                = ram_read_data;
-    merged[32*lane +: 32] = write_data;
+  for (genvar index = 0; index < 4; index++) begin : g_merge
+    assign merged[32*index +: 32] = (lane == 2'(index)) ? write_data : ram_read_data[32*index +: 32];
   end
 
   nlpc_clock_gate u_merge_gate (

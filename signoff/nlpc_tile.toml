@@ -34,15 +34,15 @@ sdc  = ["constraints/nlpc_tile.sdc"]
 # Tile boundary budgets (Specification, section 8.1)
 # ----------------------------------------------------------------------------
 
+# Inputs settle by 200 ps and may change from 0 ps; outputs settle by 250 ps
+# (750 ps before the next edge) and hold for 60 ps
 [[timing.port]]
-name      = ["win_*", "coef_*", "rst_n"]
-modes     = ["func"]
+name      = "*"
 input_ns  = [0.0, 0.2]
-
-[[timing.port]]
-name      = "res_data*"
-modes     = ["func"]
 output_ns = [-0.06, 0.75]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+against   = "mean"
 
 # ----------------------------------------------------------------------------
 # Scan
