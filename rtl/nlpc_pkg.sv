@@ -15,7 +15,7 @@ package nlpc_pkg;
 
   // Retained pairs, set at trial synthesis within 14 to 28
   localparam int MAX_PAIRS = 28;
-  localparam int NUM_PAIRS = 20;
+  localparam int NUM_PAIRS = 17;
 
   // Ranked pair table: offset m of each retained pair
   function automatic int pair_m(input int rank);

@@ -1502,6 +1502,8 @@ module nlpc_tb;
     begin
       logic [255:0] old_vector;
       logic [255:0] new_vector;
+      // A small scale and large codes, so the old, new and active sets give different results
+      write_set(24, random_set(2, 1));
       old_vector = set_image(24);
       ahb_write(ADDR_LOAD, 32'd24);
       ahb_write(13'(32 * 24 + 4), $urandom);

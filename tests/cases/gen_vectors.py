@@ -87,7 +87,7 @@ def find_tie(scale):
     """A word and coefficients whose lane sum lies exactly half-way at scale.
 
     Every lane sum is a multiple of 4, so ties exist only from scale 3 up.
-    At scale 15 a tie needs a sum of 16384, which no search at 20 pairs has
+    At scale 15 a tie needs a sum of 16384, which no search at 17 or 20 pairs has
     reached (the largest sum found is 14976), so ties are made up to scale 14.
     """
     bound = 30000
