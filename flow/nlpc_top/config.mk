@@ -1,0 +1,123 @@
+# ============================================================================
+# config.mk            ORFS settings of nlpc_top
+# ============================================================================
+
+NLPC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+NLPC_FLOW := $(NLPC_ROOT)/flow/nlpc_top
+
+export NLPC_ROOT
+
+export DESIGN_NAME     = nlpc_top
+export DESIGN_NICKNAME = nlpc_top
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------------
+# Sources and views
+# ----------------------------------------------------------------------------
+
+# RTL as design.json lists it, less the tile's own files: nlpc_tile is a
+# black box from its Liberty, and slang refuses a black box that also has
+# a definition.
+NLPC_VERILOG_FILES   ?= $(filter-out %/nlpc_tile.sv %/nlpc_tile_%.sv,\
+  $(addprefix $(NLPC_ROOT)/,$(shell jq -r '.files[]' $(NLPC_ROOT)/design.json)))
+export VERILOG_FILES  = $(NLPC_VERILOG_FILES)
+export SDC_FILE       = $(NLPC_ROOT)/constraints/nlpc_top.sdc
+export NLPC_SDC_FILE  = $(SDC_FILE)
+export SIGNOFF_MODE  ?= func
+
+# Tile views, as top.mk prepares them
+NLPC_TILE_LEF        ?= $(NLPC_ROOT)/build/nlpc_top/views/nlpc_tile.lef
+NLPC_TILE_SLOW_LIB   ?= $(NLPC_ROOT)/build/nlpc_top/views/nlpc_tile_slow.lib
+NLPC_TILE_FAST_LIB   ?= $(NLPC_ROOT)/build/nlpc_top/views/nlpc_tile_fast.lib
+NLPC_SRAM_LIB         = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(NLPC_TILE_LEF)
+export ADDITIONAL_LIBS = $(NLPC_SRAM_LIB) $(NLPC_TILE_SLOW_LIB)
+
+# Flops and clock buffers in LVT, RVT beside it
+export ASAP7_USE_VT   = LVT RVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(NLPC_SRAM_LIB) $(NLPC_TILE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(NLPC_SRAM_LIB) $(NLPC_TILE_FAST_LIB)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND     = slang
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Every lane's window registers hold the same input bits, and flat
+# synthesis would merge them into one set for the whole die. Kept
+# hierarchy holds one copy per lane and keeps the instance names that the
+# floorplan finds.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Die, pins, macros and grid come from the scripts beside this file.
+export PRE_FLOORPLAN_TCL   = $(NLPC_FLOW)/floorplan.tcl
+export FOOTPRINT_TCL       = $(NLPC_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(NLPC_FLOW)/macros.tcl
+export PDN_TCL             = $(NLPC_FLOW)/pdn.tcl
+export NLPC_GEOMETRY_TCL   = $(NLPC_FLOW)/geometry.tcl
+
+# Sizes in um
+export NLPC_CORE_MARGIN         = 1.08
+export NLPC_COLUMN_CHANNEL      = 8.0
+export NLPC_ROW_CHANNEL         = 10.0
+export NLPC_WEST_ROOM           = 1.0
+export NLPC_NORTH_ROOM          = 1.0
+export NLPC_SRAM_PIN_ROOM       = 6.0
+export NLPC_SOUTH_STRIP_MIN     = 8.64
+export NLPC_SOUTH_STRIP_DENSITY = 0.40
+export NLPC_TILE_X_GRID         = 0.432
+export NLPC_LANE_REGION_DENSITY = 0.40
+export NLPC_LANE_REGION_TYPE    = INCLUSIVE
+
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# Flops become scan flops before placement; the chains are stitched by
+# location once the cells are placed
+export POST_FLOORPLAN_TCL    = $(NLPC_FLOW)/scan_swap.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Signals on M2 to M7; M8 and M9 carry power alone
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.55
+export POST_GLOBAL_PLACE_TCL = $(NLPC_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(NLPC_FLOW)/supply.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The SRAM clock pin leaves the tree builder and joins the register tree
+# afterwards; the tile's insertion delay sets the top's latency target.
+export NLPC_TILE_INSERTION_PS ?= 150
+export PRE_CTS_TCL            = $(NLPC_FLOW)/clock_pre.tcl
+export POST_CTS_TCL           = $(NLPC_FLOW)/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 0
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(NLPC_FLOW)/layer_rc.tcl

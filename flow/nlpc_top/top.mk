@@ -1,0 +1,123 @@
+# ============================================================================
+# top.mk               nlpc_top from RTL to placement
+# ============================================================================
+
+NLPC_TOP_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+NLPC_TOP_FLOW    := $(NLPC_TOP_ROOT)/flow/nlpc_top
+NLPC_TOP_WORK    ?= $(NLPC_TOP_ROOT)/build/nlpc_top
+NLPC_TOP_RESULTS  = $(NLPC_TOP_WORK)/results/asap7/nlpc_top/base
+NLPC_TOP_STAMPS   = $(NLPC_TOP_WORK)/stamps
+NLPC_TOP_CORES   ?= 4
+FLOW_HOME        ?= /opt/orfs/flow
+
+# ----------------------------------------------------------------------------
+# Tile views
+# ----------------------------------------------------------------------------
+
+# The top reads copies of the tile run's views once they exist, else a
+# placeholder made from the tile's interface. Either way the Liberty copies
+# carry the routed tile's clock insertion delay (ps) for the tree builder.
+NLPC_TOP_TILE_ABSTRACT  ?= $(NLPC_TOP_ROOT)/build/nlpc_tile/views
+NLPC_TOP_TILE_INSERTION ?= 150
+NLPC_TOP_STUB_ARGS      ?=
+NLPC_TOP_VIEWS           = $(NLPC_TOP_WORK)/views
+NLPC_TOP_TILE_LEF        = $(NLPC_TOP_VIEWS)/nlpc_tile.lef
+NLPC_TOP_TILE_SLOW       = $(NLPC_TOP_VIEWS)/nlpc_tile_slow.lib
+NLPC_TOP_TILE_FAST       = $(NLPC_TOP_VIEWS)/nlpc_tile_fast.lib
+
+# ----------------------------------------------------------------------------
+# Flow
+# ----------------------------------------------------------------------------
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command
+# line. DFFHQx4 has no scan twin.
+NLPC_TOP_FLOW_MAKE = make --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(NLPC_TOP_FLOW)/config.mk \
+  WORK_HOME=$(NLPC_TOP_WORK) \
+  NUM_CORES=$(NLPC_TOP_CORES) \
+  NLPC_TILE_LEF=$(NLPC_TOP_TILE_LEF) \
+  NLPC_TILE_SLOW_LIB=$(NLPC_TOP_TILE_SLOW) \
+  NLPC_TILE_FAST_LIB=$(NLPC_TOP_TILE_FAST) \
+  NLPC_TILE_INSERTION_PS=$(NLPC_TOP_TILE_INSERTION) \
+  'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
+
+# Each stage runs again only when the content of its settings, the files
+# they name, the tile views or the previous stage changes.
+NLPC_TOP_STAGE = python3 $(NLPC_TOP_ROOT)/flow/common/stage.py --root $(NLPC_TOP_ROOT) \
+  --flow-home $(FLOW_HOME) --make "$(NLPC_TOP_FLOW_MAKE)"
+
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-report top-bumps clean-top
+
+top-views:
+	@mkdir -p $(NLPC_TOP_VIEWS)
+	@if [ -f $(NLPC_TOP_TILE_ABSTRACT)/nlpc_tile.lef ]; then \
+	  cp $(NLPC_TOP_TILE_ABSTRACT)/nlpc_tile.lef $(NLPC_TOP_TILE_LEF) && \
+	  for corner in slow typical fast; do \
+	    if [ $$corner = typical ] && [ ! -f $(NLPC_TOP_TILE_ABSTRACT)/nlpc_tile_typical.lib ]; then continue; fi; \
+	    python3 $(NLPC_TOP_FLOW)/tile_latency.py --latency $(NLPC_TOP_TILE_INSERTION) \
+	      $(NLPC_TOP_TILE_ABSTRACT)/nlpc_tile_$$corner.lib $(NLPC_TOP_VIEWS)/nlpc_tile_$$corner.lib || exit 1; \
+	  done && \
+	  echo "top: nlpc_tile views from $(NLPC_TOP_TILE_ABSTRACT)"; \
+	else \
+	  python3 $(NLPC_TOP_FLOW)/tile_stub.py --latency $(NLPC_TOP_TILE_INSERTION) $(NLPC_TOP_STUB_ARGS) --out $(NLPC_TOP_VIEWS) && \
+	  echo "top: nlpc_tile placeholder views, no abstract in $(NLPC_TOP_TILE_ABSTRACT)"; \
+	fi
+
+top-synth: top-views
+	$(NLPC_TOP_STAGE) --stage synth --stamp $(NLPC_TOP_STAMPS)/synth \
+	  --output $(NLPC_TOP_RESULTS)/1_synth.odb \
+	  do-yosys-canonicalize do-yosys do-1_synth \
+	  --extra $(NLPC_TOP_TILE_LEF) $(NLPC_TOP_TILE_SLOW) $(NLPC_TOP_TILE_FAST)
+
+top-floorplan: top-synth
+	$(NLPC_TOP_STAGE) --stage floorplan --stamp $(NLPC_TOP_STAMPS)/floorplan \
+	  --previous $(NLPC_TOP_STAMPS)/synth --output $(NLPC_TOP_RESULTS)/2_floorplan.odb \
+	  do-floorplan
+
+top-place: top-floorplan
+	$(NLPC_TOP_STAGE) --stage place --stamp $(NLPC_TOP_STAMPS)/place \
+	  --previous $(NLPC_TOP_STAMPS)/floorplan --output $(NLPC_TOP_RESULTS)/3_place.odb \
+	  do-place
+
+top-cts: top-place
+	$(NLPC_TOP_STAGE) --stage cts --stamp $(NLPC_TOP_STAMPS)/cts \
+	  --previous $(NLPC_TOP_STAMPS)/place --output $(NLPC_TOP_RESULTS)/4_cts.odb \
+	  do-cts
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Die, channels, strip use, slack and the worst crossings, with a picture
+top-report: top-place
+	QT_QPA_PLATFORM=offscreen NLPC_REPORT=$(NLPC_TOP_WORK)/report_place.txt NLPC_IMAGE=$(NLPC_TOP_WORK)/placed.png \
+	  $(NLPC_TOP_FLOW_MAKE) run RUN_SCRIPT=$(NLPC_TOP_FLOW)/report.tcl RUN_LOG_NAME_STEM=3_9_report OR_ARGS=-gui \
+	  > $(NLPC_TOP_WORK)/report_place.log 2>&1
+	@cat $(NLPC_TOP_WORK)/report_place.txt
+
+# Bump feed points for the sign-off configuration's [power] table
+top-bumps: top-floorplan
+	NLPC_SOURCES=$(NLPC_TOP_WORK)/power_sources.toml \
+	  $(NLPC_TOP_FLOW_MAKE) run RUN_SCRIPT=$(NLPC_TOP_FLOW)/bumps.tcl RUN_LOG_NAME_STEM=2_9_bumps
+
+clean-top:
+	rm -rf $(NLPC_TOP_WORK)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Constraints that match nothing, unconstrained endpoints, illegal
+# placement or macros and loose supplies, in both modes
+.PHONY: check-top-setup
+check-top-setup:
+	@rm -f $(NLPC_TOP_WORK)/checks/setup_*.txt
+	@mkdir -p $(NLPC_TOP_WORK)/checks
+	@for mode in func shift; do \
+	  $(NLPC_TOP_FLOW_MAKE) -s run RUN_SCRIPT=$(NLPC_TOP_ROOT)/flow/common/check_setup.tcl \
+	    RUN_LOG_NAME_STEM=check_setup_$$mode SIGNOFF_MODE=$$mode \
+	    CHECK_ODB=$(NLPC_TOP_RESULTS)/3_place.odb CHECK_RESULT=$(NLPC_TOP_WORK)/checks/setup_$$mode.txt \
+	    > $(NLPC_TOP_WORK)/checks/setup_$$mode.log 2>&1; \
+	done
+	@cat $(NLPC_TOP_WORK)/checks/setup_func.txt $(NLPC_TOP_WORK)/checks/setup_shift.txt
+	@! grep -q "^FAIL" $(NLPC_TOP_WORK)/checks/setup_*.txt
