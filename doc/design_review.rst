@@ -30,9 +30,9 @@ placed or routed database and is not available before layout.
      - Gates in front of reset flip-flops are also enabled by the reset.
        Valid and swap flags run on the free clock. The copy enable is valid
        and swap of the same word.
-     - ``test=reset`` (reset after a swap, outputs equal 64 times the level),
-       ``test=swap`` (gap with a marker in flight); gate simulation from
-       random starts (*layout*)
+     - ``test=swap`` (reset after a swap, outputs equal 64 times the level;
+       input gaps with a marker in flight); gate simulation from random
+       starts (*layout*)
    * - R2
      - With ``rst_n`` low and ``clk`` stopped, an AHB transfer waits for an
        acknowledge that never comes. With ``clk`` running, a request raised
@@ -42,8 +42,8 @@ placed or routed database and is not available before layout.
        reset, transfers end with ERROR and a waiting transfer withdraws its
        request. Each side waits to see the other's handshake signal low once
        after its own reset.
-     - ``test=reset`` (``rst_n`` in each cycle of a transfer, ``clk``
-       running and stopped, access right after release)
+     - ``test=core_reset`` (``rst_n`` swept over a transfer in 1.25 ns
+       steps, ``clk`` running and stopped, access right after release)
    * - R3
      - A synchronized fabric reset keeps the slave in reset for the first
        address phase after release, and that write is lost with OKAY.
@@ -58,7 +58,8 @@ placed or routed database and is not available before layout.
      - A request while a set is armed disarms it and loads the new set.
        Requests are refused only while a swap is in flight. A marker beats a
        request at the same edge.
-     - ``test=swap`` (reload before a marker, marker and request at one edge)
+     - ``test=swap`` (reload before a marker), ``test=conflict`` (marker
+       swept over 30 cycles around a LOAD write, including the same edge)
    * - R5
      - A window register beside the tile drives a first-stage tile
        flip-flop over a few um, which misses hold at FF if the tile's
@@ -128,8 +129,9 @@ test, and the outcome is recorded.
        after its last payload capture, and only while that copy shows no
        reset. RTL simulation has no setup window, so the test checks the
        sequence, not metastability.
-     - ``test=fabric_reset`` (``hresetn`` falling in each cycle of a
-       transfer, every word read back)
+     - ``test=fabric_reset`` (``hresetn`` falling in each cycle of a write,
+       a LOAD and a read, with the master driving other values at that
+       edge; SRAM words and registers read back)
    * - S2
      - After a short fabric reset, a new transfer sees the acknowledge low
        before the old transfer's acknowledge has risen, and takes it as its
@@ -139,5 +141,6 @@ test, and the outcome is recorded.
        running) covers the longest bridge access, including the acknowledge
        returning low. Request and payload stay unchanged while the request
        is high.
-     - ``test=reset_min`` (``hresetn`` at its minimum length in each cycle of
-       a transfer)
+     - ``test=fabric_reset`` (``hresetn`` held for its minimum length from
+       each cycle of a transfer, then reads two ``hclk`` cycles after
+       release); ``test=reset_min`` (minimum lengths from random starts)
