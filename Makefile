@@ -129,3 +129,11 @@ clean-tile:
 # Make fragments of the other levels; their flow settings (config.mk) are
 # read by the flow alone
 -include $(filter-out %/config.mk,$(wildcard flow/*/*.mk))
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+.PHONY: ci
+ci:
+	scripts/ci.sh
