@@ -37,6 +37,47 @@ name = "shift"
 sdc  = ["constraints/nlpc_top.sdc"]
 
 # ----------------------------------------------------------------------------
+# Ports: drivers and loads, and the budgets of scan shift
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Scan shift keeps the functional budgets of the data and bus ports
+[[timing.port]]
+name      = "in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.4]
+
+[[timing.port]]
+name      = "out_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = ["hresetn", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready"]
+modes     = ["shift"]
+input_ns  = [0.0, 1.1]
+
+[[timing.port]]
+name      = ["hreadyout", "hresp", "hrdata*"]
+modes     = ["shift"]
+output_ns = [0.0, 1.1]
+
+# Scan ports take a quarter of the 10 ns shift period each way
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 2.5]
+
+# ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 
