@@ -24,6 +24,7 @@ all: tile-place
 TILE_WORK   ?= $(CURDIR)/build/nlpc_tile
 TILE_RESULTS = $(TILE_WORK)/results/asap7/nlpc_tile/base
 TILE_STAMPS  = $(TILE_WORK)/stamps
+TILE_LOGS    = $(TILE_WORK)/logs/asap7/nlpc_tile/base
 
 # The platform overwrites DONT_USE_CELLS, so the tile's list is given here.
 # DFFHQx4 has no scan twin. Synthesis maps to LVT alone, because ABC takes
@@ -66,6 +67,60 @@ tile-cts: tile-place
 	  --previous $(TILE_STAMPS)/place --output $(TILE_RESULTS)/4_cts.odb \
 	  do-cts
 
+# Detailed routing starts only once timing after the tree is nearly met
+# and global routing has left no overflow. The limits are slack in ps at
+# the slow corner for setup and at both corners for hold.
+TILE_GATE_SETUP_PS ?= -25
+TILE_GATE_HOLD_PS  ?= -10
+
+.PHONY: tile-cts-gate tile-grt tile-route tile-final
+tile-cts-gate: tile-cts
+	$(MAKE) -s tile-report REPORT_STAGE=4_cts
+	$(PYTHON) flow/common/route_gate.py timing --setup $(TILE_GATE_SETUP_PS) \
+	  --hold $(TILE_GATE_HOLD_PS) $(TILE_WORK)/report_4_cts_slow.txt $(TILE_WORK)/report_4_cts_fast.txt
+
+tile-grt: tile-cts-gate
+	$(TILE_STAGE) --stage grt --stamp $(TILE_STAMPS)/grt \
+	  --previous $(TILE_STAMPS)/cts --output $(TILE_RESULTS)/5_1_grt.odb \
+	  do-5_1_grt
+	$(PYTHON) flow/common/route_gate.py overflow $(TILE_LOGS)/5_1_grt.log
+
+tile-route: tile-grt
+	$(TILE_STAGE) --stage route --stamp $(TILE_STAMPS)/route \
+	  --previous $(TILE_STAMPS)/grt --output $(TILE_RESULTS)/5_route.odb \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+tile-final: tile-route
+	$(TILE_STAGE) --stage final --stamp $(TILE_STAMPS)/final \
+	  --previous $(TILE_STAMPS)/route --output $(TILE_RESULTS)/6_final.gds \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# Picture of the routed tile
+.PHONY: tile-picture
+tile-picture: tile-final
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(TILE_RESULTS)/6_final.odb \
+	  PICTURE_FILE=$(TILE_WORK)/tile_routed.png \
+	  $(TILE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/nlpc_tile/picture.tcl \
+	  RUN_LOG_NAME_STEM=picture OR_ARGS=-gui > $(TILE_WORK)/picture.log 2>&1
+	@test -s $(TILE_WORK)/tile_routed.png
+
+# Abstract and timing views for the top, one openroad session a corner
+TILE_VIEWS = $(TILE_WORK)/views
+
+.PHONY: tile-views
+tile-views: tile-final
+	@rm -rf $(TILE_VIEWS)
+	@mkdir -p $(TILE_VIEWS)
+	@for corner in slow typical fast; do \
+	  $(TILE_MAKE) -s run RUN_SCRIPT=$(CURDIR)/flow/nlpc_tile/views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS) \
+	    SIGNOFF_MODE=func NLPC_TIMING_VIEW=1 \
+	    > $(TILE_VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(TILE_VIEWS)/views_$$corner.log; exit 1; }; \
+	  test -s $(TILE_VIEWS)/nlpc_tile_$$corner.lib || { echo "tile-views: no $$corner view"; exit 1; }; \
+	done
+	@test -s $(TILE_VIEWS)/nlpc_tile.lef || { echo "tile-views: no abstract"; exit 1; }
+	@cat $(TILE_VIEWS)/insertion_*.txt
+
 # =============================================================================
 # Tile checks
 # =============================================================================
@@ -88,6 +143,7 @@ check-tile-setup:
 
 # Timing and area of a stage database, one corner a session
 REPORT_STAGE ?= 3_place
+REPORT_PARASITICS ?= placement
 
 .PHONY: tile-report
 tile-report:
@@ -96,6 +152,7 @@ tile-report:
 	    RUN_LOG_NAME_STEM=report_$(REPORT_STAGE)_$$corner \
 	    REPORT_ODB=$(TILE_RESULTS)/$(REPORT_STAGE).odb \
 	    REPORT_SDC=$(TILE_RESULTS)/$(REPORT_STAGE).sdc REPORT_CORNER=$$corner \
+	    REPORT_PARASITICS=$(REPORT_PARASITICS) \
 	    > $(TILE_WORK)/report_$(REPORT_STAGE)_$$corner.txt 2>&1 || exit 1; \
 	  sed -n '/^corner/,/^instances/p' $(TILE_WORK)/report_$(REPORT_STAGE)_$$corner.txt; \
 	done

@@ -54,6 +54,17 @@ after the stage named. Cells are logic cells (no taps or fill).
      - 28,975
      - 6,350 (core)
 
+   * - 004
+     - ``nlpc_tile``
+     - final, 17 pairs
+     - +24.6
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 25,144
+     - 5,498 (core)
+
 2. Records
 ==========
 
@@ -61,3 +72,5 @@ after the stage named. Cells are logic cells (no taps or fill).
   choice of ``NUM_PAIRS``.
 * ``002-tile-placement.rst``: tile outline from the placed area, and the
   adder map.
+* ``004-tile-routing.rst``: outline at 17 pairs, clock wire model, output
+  hold, and the first full sign-off of the routed tile.

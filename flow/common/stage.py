@@ -19,6 +19,8 @@ IGNORED = {
     "NLPC_ROOT", "TIME_CMD", "MAKEFLAGS", "MAKELEVEL", "MFLAGS", "PWD",
     "COMMAND_LINE_ARGS", "ISSUE_VARIABLES", "ISSUE_VARIABLES_NAMES",
     "DESIGN_CONFIG", "DESIGN_DIR", "MAKEFILE_LIST", "TILE_DIR", "CURDIR",
+    # The names of every variable, so a setting of one stage would move all
+    "UNSET_VARIABLES_NAMES",
 }
 
 # The project's own settings and the one stage that reads each. Settings

@@ -55,11 +55,13 @@ export SYNTH_REPEATABLE_BUILD = 1
 # Floorplan
 # =============================================================================
 
-# Outline in um. The first placement at 52.164 x 115.02 held 3,683 um2 of
-# cells and taps (65%), so the core was grown to 3,683 / 0.58 = 6,350 um2 at
-# the same aspect. Both edges sit on the site grid (0.054 x 0.27 um).
+# Outline in um. At 17 pairs synthesis gives 3,109 um2 of cells, 0.864
+# times the 20-pair netlist, whose placement held 3,683 um2 with taps. The
+# width stays at 55.188 so that the array of eight columns keeps its
+# length, and the core height is 3,683 x 0.864 / 0.58 / 53.028 = 103.5 um,
+# rounded to 384 rows. The first placement reads 3,196 um2, 58%.
 TILE_WIDTH  ?= 55.188
-TILE_HEIGHT ?= 122.04
+TILE_HEIGHT ?= 105.84
 CORE_INSET  := 1.08
 
 export DIE_AREA  = 0 0 $(TILE_WIDTH) $(TILE_HEIGHT)
@@ -91,8 +93,17 @@ export POST_DETAIL_PLACE_TCL  = $(TILE_DIR)/supply.tcl
 # Timing repair runs in the post-tree hook, once the port budgets count
 # from the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TILE_DIR)/clock_pre.tcl
 export POST_CTS_TCL           = $(TILE_DIR)/clock.tcl
+
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+# Setup and hold are repaired again on global-route parasitics
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_DIR)/global_route.tcl
 
 # =============================================================================
 # Reports
