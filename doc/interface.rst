@@ -191,7 +191,7 @@ still finds it armed and is accepted, and markers from edge n+1 on are
 dropped until the new set is armed. The request is judged at edge n+1: it is
 refused if SWAP_PENDING was high before edge n or a marker was accepted at
 edge n. BUSY is high from edge n+1, and ARMED rises 5 + ``COEF_BEATS`` cycles
-after edge n (9 cycles at 20 pairs), at the edge where the last beat is
+after edge n (9 cycles at 17 pairs), at the edge where the last beat is
 written into the tiles' shadow registers. The loader reads word 2s+1 even
 where the used bits end in word 2s. ACTIVE_SET and ACTIVE_LOADED change one
 edge after the marker is accepted. A FLAGS write that clears a flag at the

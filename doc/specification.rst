@@ -98,7 +98,7 @@ The pair table is ranked. ``NUM_PAIRS`` (package ``nlpc_pkg``) takes the first
 entries, and may be set from 14 to 28 without a change of throughput. The
 first 13 entries read every window offset from -8 to +8 (as m, n or m+n), so
 no part of the window is unused at any permitted size. Every entry has |m|,
-|n| and |m+n| at most 8. ``NUM_PAIRS`` is 20 (section 8).
+|n| and |m+n| at most 8. ``NUM_PAIRS`` is 17 (section 8).
 
 ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
 Rank 1    2    3    4    5    6    7    8    9    10   11   12   13   14
@@ -150,7 +150,7 @@ Bits of V          Field
 255:4+6·NUM_PAIRS  reserved
 ================== ==============================================
 
-With 20 pairs a set uses 124 bits, and with 28 pairs 172 bits.
+With 17 pairs a set uses 106 bits, and with 28 pairs 172 bits.
 
 3.2 Load, arm and swap
 ----------------------
@@ -159,7 +159,7 @@ Software writes sets through the AHB-Lite slave and names one in the
 ``LOAD`` register. The loader reads the set's two words, registering each read
 word in the cycle after its read, and broadcasts the used bits of V in
 ``COEF_BEATS`` beats of 32 bits (beat b carries V[32b+31:32b]) to the shadow
-registers of every tile. Four beats are used at 20 pairs, six at 28. Each
+registers of every tile. Four beats are used at 17 pairs, six at 28. Each
 beat is registered once beside each tile before it is written. The set becomes
 armed once the last beat is in every tile's shadow registers.
 
@@ -336,19 +336,20 @@ M1 to M7, crossing tiles on M7 only, and uses M8 and M9 for power alone.
 7.3 Sizes
 ---------
 
-The first estimate of a tile is about 2,000 scan flip-flops at 0.3645 um2 and
-23,000 other cells at about 0.10 um2, plus 15% growth in the flow, at 58%
-utilization: about 6,000 um2, or 52 x 115 um. The die is about 510 x 255 um.
-These sizes are replaced by measured figures from the first synthesis and
-placement (section 8).
+The plan's first estimate was a tile of about 52 x 115 um and a die of about
+510 x 255 um. The measured figures replace it. At 17 pairs a tile is
+55.188 x 105.84 um, with 58% of its core filled after placement (run record
+004), and the die follows from the tile array, the channels, the south strip
+and the east column, at an aspect of 2:1.
 
 8. Sizes and budgets
 ====================
 
 The planned sizes are about 25,000 cells per tile and about 13,000 of the
 top's own cells, about 413,000 placed cells in all. ``NUM_PAIRS`` is set
-within 14 to 28 so that the total comes nearest that figure. The first
-synthesis sets it, and the run records give the counts.
+within 14 to 28 so that the total comes nearest that figure. Synthesis at
+16, 20 and 24 pairs gave 1,338 cells a pair over about 2,180, so
+``NUM_PAIRS`` is 17 (run record 001). The routed tile holds 25,144 cells.
 
 8.1 Tile boundary
 -----------------
@@ -375,7 +376,9 @@ registers on the crossing paths and tile registers agree within 30 ps.
 Static IR drop is limited to 3% per rail, shared as 2.5% for the top (bump to
 tile pin) and 0.5% inside the tile. Power enters through bumps at a 50 um
 pitch for each rail, each modelled as points along the M9 straps under its
-pad. The SRAM is counted at 4 mW.
+pad. The SRAM is counted at 4 mW. The routed tile draws 12.6 mW on the
+testbench's workload, against about 7 mW in the plan, and drops 0.34% inside
+its own grid.
 
 8.3 Threshold flavors
 ---------------------
