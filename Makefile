@@ -194,3 +194,8 @@ clean-tile:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# README pictures, reduced from the flow's full-size ones
+.PHONY: doc-images
+doc-images: tile-picture
+	convert build/nlpc_tile/tile_routed.png -resize 300x -colors 64 doc/images/nlpc_tile_routed.png
