@@ -1,0 +1,17 @@
+name,figure,value
+nlpc_tile,bench_latency_cycles,9
+nlpc_tile,bench_symbols_per_cycle,16
+nlpc_tile,bench_workload_end_ns,3509.7
+nlpc_tile,bench_workload_start_ns,509.7
+nlpc_tile,cell_area_um2,3272.92
+nlpc_tile,core_area_um2,5497.94
+nlpc_tile,die_area_um2,5841.1
+nlpc_tile,excepted_endpoints,0
+nlpc_tile,exceptions,4
+nlpc_tile,hold_slack_ns,0.004357
+nlpc_tile,period_ns,1
+nlpc_tile,power_mw,12.6382
+nlpc_tile,setup_slack_ns,0.024615
+nlpc_tile,synth_cells,24951
+nlpc_tile,timed_endpoints,6218
+nlpc_tile,wire_length_um,117216
