@@ -197,5 +197,6 @@ ci:
 
 # README pictures, reduced from the flow's full-size ones
 .PHONY: doc-images
-doc-images: tile-picture
+doc-images: tile-picture top-report
 	convert build/nlpc_tile/tile_routed.png -resize 300x -colors 64 doc/images/nlpc_tile_routed.png
+	convert build/nlpc_top/placed.png -resize 600x -colors 64 doc/images/nlpc_top_placed.png

@@ -64,6 +64,16 @@ after the stage named. Cells are logic cells (no taps or fill).
      - 0
      - 25,144
      - 5,498 (core)
+   * - 006
+     - ``nlpc_top``
+     - clock tree (not converged)
+     - -73.3 (fresh session)
+     - n/a
+     - -55.6 (FF)
+     - n/a
+     - n/a
+     - 12,550 placed
+     - 142,900 (die)
 
 2. Records
 ==========
@@ -74,3 +84,6 @@ after the stage named. Cells are logic cells (no taps or fill).
   adder map.
 * ``004-tile-routing.rst``: outline at 17 pairs, clock wire model, output
   hold, and the first full sign-off of the routed tile.
+* ``005-tile-signoff.rst``: the tile's full sign-off run, SIGNOFF PASS.
+* ``006-top-clock-tree.rst``: top placement on the tile's views and the
+  first clock tree, which did not converge.

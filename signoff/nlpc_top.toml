@@ -22,7 +22,7 @@ name = "fakeram_256x128"
 name = "nlpc_tile"
 lef  = "build/nlpc_tile/views/nlpc_tile.lef"
 gds  = "build/nlpc_tile/results/asap7/nlpc_tile/base/6_final.gds"
-lib  = { slow = "build/nlpc_tile/views/nlpc_tile_slow.lib", fast = "build/nlpc_tile/views/nlpc_tile_fast.lib" }
+lib  = { slow = "build/nlpc_tile/views/nlpc_tile_slow.lib", typical = "build/nlpc_tile/views/nlpc_tile_typical.lib", fast = "build/nlpc_tile/views/nlpc_tile_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -108,13 +108,32 @@ export POST_DETAIL_PLACE_TCL = $(NLPC_FLOW)/supply.tcl
 
 # The SRAM clock pin leaves the tree builder and joins the register tree
 # afterwards; the tile's insertion delay sets the top's latency target.
-export NLPC_TILE_INSERTION_PS ?= 150
+export NLPC_TILE_INSERTION_PS      ?= 290
+export NLPC_TILE_INSERTION_FAST_PS ?= 160
 export PRE_CTS_TCL            = $(NLPC_FLOW)/clock_pre.tcl
 export POST_CTS_TCL           = $(NLPC_FLOW)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 0
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# The stock call, without the tree's non-default rules: repair_timing after
+# the tree stops on them with ODB-0445.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+                  -buf_list "$(CTS_BUF_LIST)"
+
+# SRAM clock leaf: the fakeram needs 50 ps of hold on every input, and its
+# write data leaves registers about 45 ps before it settles at FF
+export NLPC_SRAM_CLOCK_BUFFER    = BUFx4_ASAP7_75t_L
+export NLPC_SRAM_HOLD_MARGIN_PS  = 20
+export NLPC_SRAM_TAP_REACH_UM    = 120
+
+# Lanes: boundary registers and tile registers within this of each other
+export NLPC_LANE_SKEW_PS         = 15
+
+# Hold repair on scan links between clock-gate branches needs more than the
+# stock 20% of buffers
+export NLPC_MAX_BUFFER_PERCENT   = 40
 
 # ----------------------------------------------------------------------------
 # Final report

@@ -190,4 +190,4 @@ gui::set_display_controls "Shape Types/Pins" visible true
 gui::set_display_controls "Misc/Regions" visible true
 gui::set_display_controls "Misc/Instances/Names" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
-save_image -area [list 0 0 $::plan(die_width) $::plan(die_height)] -width 3000 $::env(NLPC_IMAGE)
+save_image -area [list 0 0 $::plan(die_width) $::plan(die_height)] -width 1000 $::env(NLPC_IMAGE)

@@ -75,8 +75,53 @@ foreach inst $core_flops {
   }
 }
 
-scan_stitch $block [chain_end [scan_order_by_location $block $west 16]] "scan_in\[16\]" "scan_out\[16\]"
-scan_stitch $block [chain_end [scan_order_by_location $block $east 16]] "scan_in\[17\]" "scan_out\[17\]"
-scan_stitch $block [chain_end [scan_order_by_location $block $fabric_flops 16]] "scan_in\[18\]" "scan_out\[18\]"
+# Flops behind one clock gate share a leaf of the tree, and the tree builder
+# leaves the gates' branches up to 150 ps apart. Each gate's flops are
+# therefore chained together, in location order, and the gates follow one
+# another in the serpentine order of their centres, so that only one link
+# per gate crosses between branches and needs hold buffers.
+proc gate_of {inst} {
+  set driver [scan_driver [[$inst findITerm CLK] getNet]]
+  if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  return ""
+}
+
+proc order_by_gate {block insts} {
+  set groups [dict create]
+  foreach inst $insts {
+    dict lappend groups [gate_of $inst] $inst
+  }
+  set centres {}
+  dict for {gate members} $groups {
+    set x 0.0
+    set y 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] inst_x inst_y
+      set x [expr {$x + $inst_x}]
+      set y [expr {$y + $inst_y}]
+    }
+    lappend centres [list $gate [expr {round($x / [llength $members])}] [expr {round($y / [llength $members])}]]
+  }
+  set die   [$block getDieArea]
+  set width [expr {double([$die xMax] - [$die xMin])}]
+  set keyed {}
+  foreach centre $centres {
+    lassign $centre gate x y
+    set band [expr {min(15, int(($x - [$die xMin]) / $width * 16))}]
+    lappend keyed [list $band [expr {$band % 2 ? -$y : $y}] $gate]
+  }
+  set order {}
+  foreach entry [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] {
+    set members [dict get $groups [lindex $entry 2]]
+    lappend order {*}[scan_order_by_location $block $members 16]
+  }
+  return $order
+}
+
+scan_stitch $block [chain_end [order_by_gate $block $west]] "scan_in\[16\]" "scan_out\[16\]"
+scan_stitch $block [chain_end [order_by_gate $block $east]] "scan_in\[17\]" "scan_out\[17\]"
+scan_stitch $block [chain_end [order_by_gate $block $fabric_flops]] "scan_in\[18\]" "scan_out\[18\]"
 
 estimate_parasitics -placement

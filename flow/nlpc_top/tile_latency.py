@@ -28,8 +28,13 @@ def main():
     if not unit:
         sys.exit(f"tile_latency: {args.source} has no time_unit of 1ps or 1ns")
     value = args.latency if unit.group(1) == "ps" else args.latency / 1000.0
+    # A view from write_timing_model of a routed tile carries its own arcs,
+    # which the tree builder reads as they are.
     if "clock_tree_path" in text:
-        sys.exit(f"tile_latency: {args.source} already has clock_tree_path arcs")
+        with open(args.target, "w") as handle:
+            handle.write(text)
+        print(f"tile_latency: {args.source} has its own clock_tree_path arcs, copied unchanged")
+        return
 
     opening = re.search(r"pin\s*\(\s*\"?%s\"?\s*\)\s*\{" % re.escape(args.pin), text)
     if not opening:

@@ -16,9 +16,12 @@ FLOW_HOME        ?= /opt/orfs/flow
 
 # The top reads copies of the tile run's views once they exist, else a
 # placeholder made from the tile's interface. Either way the Liberty copies
-# carry the routed tile's clock insertion delay (ps) for the tree builder.
+# carry the routed tile's clock insertion delay (ps) for the tree builder:
+# the slow corner's mean clock arrival that the tile's view session
+# records, or 290 ps, as measured on the routed 20-pair tile, until then.
 NLPC_TOP_TILE_ABSTRACT  ?= $(NLPC_TOP_ROOT)/build/nlpc_tile/views
-NLPC_TOP_TILE_INSERTION ?= 150
+NLPC_TOP_TILE_INSERTION ?= $(shell awk '{print $$2}' $(NLPC_TOP_TILE_ABSTRACT)/insertion_slow.txt 2>/dev/null || echo 290)
+NLPC_TOP_TILE_INSERTION_FAST ?= $(shell awk '{print $$2}' $(NLPC_TOP_TILE_ABSTRACT)/insertion_fast.txt 2>/dev/null || echo 160)
 NLPC_TOP_STUB_ARGS      ?=
 NLPC_TOP_VIEWS           = $(NLPC_TOP_WORK)/views
 NLPC_TOP_TILE_LEF        = $(NLPC_TOP_VIEWS)/nlpc_tile.lef
@@ -39,6 +42,7 @@ NLPC_TOP_FLOW_MAKE = make --no-print-directory -C $(FLOW_HOME) \
   NLPC_TILE_SLOW_LIB=$(NLPC_TOP_TILE_SLOW) \
   NLPC_TILE_FAST_LIB=$(NLPC_TOP_TILE_FAST) \
   NLPC_TILE_INSERTION_PS=$(NLPC_TOP_TILE_INSERTION) \
+  NLPC_TILE_INSERTION_FAST_PS=$(NLPC_TOP_TILE_INSERTION_FAST) \
   'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
 # Each stage runs again only when the content of its settings, the files
@@ -54,7 +58,9 @@ top-views:
 	  cp $(NLPC_TOP_TILE_ABSTRACT)/nlpc_tile.lef $(NLPC_TOP_TILE_LEF) && \
 	  for corner in slow typical fast; do \
 	    if [ $$corner = typical ] && [ ! -f $(NLPC_TOP_TILE_ABSTRACT)/nlpc_tile_typical.lib ]; then continue; fi; \
-	    python3 $(NLPC_TOP_FLOW)/tile_latency.py --latency $(NLPC_TOP_TILE_INSERTION) \
+	    latency=$(NLPC_TOP_TILE_INSERTION); \
+	    if [ $$corner = fast ]; then latency=$(NLPC_TOP_TILE_INSERTION_FAST); fi; \
+	    python3 $(NLPC_TOP_FLOW)/tile_latency.py --latency $$latency \
 	      $(NLPC_TOP_TILE_ABSTRACT)/nlpc_tile_$$corner.lib $(NLPC_TOP_VIEWS)/nlpc_tile_$$corner.lib || exit 1; \
 	  done && \
 	  echo "top: nlpc_tile views from $(NLPC_TOP_TILE_ABSTRACT)"; \
@@ -83,6 +89,19 @@ top-cts: top-place
 	$(NLPC_TOP_STAGE) --stage cts --stamp $(NLPC_TOP_STAMPS)/cts \
 	  --previous $(NLPC_TOP_STAMPS)/place --output $(NLPC_TOP_RESULTS)/4_cts.odb \
 	  do-cts
+
+# Global route first; detailed route only when it leaves no overflow
+.PHONY: top-grt top-route
+top-grt: top-cts
+	$(NLPC_TOP_STAGE) --stage grt --stamp $(NLPC_TOP_STAMPS)/grt \
+	  --previous $(NLPC_TOP_STAMPS)/cts --output $(NLPC_TOP_RESULTS)/5_1_grt.odb \
+	  do-5_1_grt
+	python3 $(NLPC_TOP_ROOT)/flow/common/route_gate.py overflow $(NLPC_TOP_WORK)/logs/asap7/nlpc_top/base/5_1_grt.log
+
+top-route: top-grt
+	$(NLPC_TOP_STAGE) --stage route --stamp $(NLPC_TOP_STAMPS)/route \
+	  --previous $(NLPC_TOP_STAMPS)/grt --output $(NLPC_TOP_RESULTS)/5_route.odb \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -115,7 +134,7 @@ check-top-setup:
 	@mkdir -p $(NLPC_TOP_WORK)/checks
 	@for mode in func shift; do \
 	  $(NLPC_TOP_FLOW_MAKE) -s run RUN_SCRIPT=$(NLPC_TOP_ROOT)/flow/common/check_setup.tcl \
-	    RUN_LOG_NAME_STEM=check_setup_$$mode SIGNOFF_MODE=$$mode \
+	    RUN_LOG_NAME_STEM=check_setup_$$mode SIGNOFF_MODE=$$mode CHECK_MODES="func shift" \
 	    CHECK_ODB=$(NLPC_TOP_RESULTS)/3_place.odb CHECK_RESULT=$(NLPC_TOP_WORK)/checks/setup_$$mode.txt \
 	    > $(NLPC_TOP_WORK)/checks/setup_$$mode.log 2>&1; \
 	done

@@ -8,9 +8,11 @@ an ASAP7 hard macro from 16 copies of a hardened lane tile (`nlpc_tile`)
 inside a top level (`nlpc_top`) that holds the window network, an AHB-Lite
 slave with its clock crossing, the coefficient SRAM and its loader.
 
-<img src="doc/images/nlpc_tile_routed.png" alt="Routed nlpc_tile" width="150">
+![Placed nlpc_top](doc/images/nlpc_top_placed.png)
 
-*The routed tile, 55.2 x 105.8 um (`make doc-images`).*
+*The top level placed on the tile's views: 534.6 x 267.3 um, lanes 0 to 15 in
+two rows of eight, the SRAM at the east edge (`make doc-images`). The routed
+tile is in `doc/images/nlpc_tile_routed.png`.*
 
 ## Status
 
@@ -26,23 +28,25 @@ the hand-off views are open. Figures below name the run that made them.
 | Latency | constant, at most 12 cycles | 9 | bench, workload run (4e06a93) |
 | Pair count | 14 to 28, nearest 413,000 cells | 17 | run record 001 |
 | Tile cells | about 25,000 | 25,144 routed | run record 004 |
-| Total placed cells | about 413,000 | about 415,000 (estimate: 16 x 25,144 + top) | run records 001, 004 |
+| Total placed cells | about 413,000 | 414,854 (16 x 25,144 routed tile cells + 12,550 placed top cells) | run records 004, 006 |
 | Tile utilization | 58% | 58.1% placed, 60.1% final | run record 004 |
 | Tile setup at SS | met | +24.6 ps | tile sign-off, run record 005 |
 | Tile hold at SS and FF | met | +25.8 ps, +4.4 ps | tile sign-off, run record 005 |
 | Tile SLVT share | at most 25% | 0.2% | run record 004 |
 | Tile IR drop | 0.5% share | 0.34% | tile sign-off, run record 005 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | run record 005 |
-| Die aspect | 2:1 | 2.000 (placed) | top placement |
-| Top setup at SS | met | see `runs/README.rst` | top placement |
+| Die aspect | 2:1 | 2.0000 (534.6 x 267.3 um, placed) | run record 006 |
+| Top setup at SS, placed | WNS no worse than -50 ps | +36.2 ps | run record 006 |
+| Top after clock tree | met | -73.3 ps setup, -55.6 ps hold (FF) | run record 006 |
 | Top sign-off | SIGNOFF PASS | open | not run |
 | Flat timing, SS and FF | met | open | not run |
 | IR drop, top plus tile | 3% per rail | open | not run |
 
 ## Open items
 
-- Top level: clock tree with hold repair on the SRAM inputs, routing, GDS and
-  the full sign-off run.
+- Top level: the clock tree does not converge yet (port registers are about
+  190 ps apart from the mean arrival after the lane balance), then routing,
+  GDS and the full sign-off run.
 - Flat timing of the whole block at both corners and in both modes
   (`scripts/flat_timing.tcl`, not yet run on routed data).
 - Hand-off views of the top (LEF, GDS, netlist, SPEF) and its IR drop.
