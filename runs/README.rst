@@ -87,3 +87,5 @@ after the stage named. Cells are logic cells (no taps or fill).
 * ``005-tile-signoff.rst``: the tile's full sign-off run, SIGNOFF PASS.
 * ``006-top-clock-tree.rst``: top placement on the tile's views and the
   first clock tree, which did not converge.
+* ``007-own-checks.rst``: mutant survivors, the four-state reset check and
+  the scan shift simulation.

@@ -19,6 +19,7 @@ module nlpc_tb;
   localparam real   SAMPLE_AHEAD  = 0.05;
   localparam int    MAX_ERRORS    = 20;
   localparam int    AHB_TIMEOUT   = 200;
+  localparam int    SWAP_FLIGHT   = 6;
 
   localparam logic [12:0] ADDR_LOAD       = 13'h1000;
   localparam logic [12:0] ADDR_STATUS     = 13'h1004;
@@ -1271,6 +1272,8 @@ module nlpc_tb;
     int           dropped;
     int           took_new;
     int           outcome;
+    int           rank;
+    int           last_rank;
     bit           armed;
     logic [255:0] unused;
     logic [255:0] marked;
@@ -1286,6 +1289,7 @@ module nlpc_tb;
     after_flight = 0;
     dropped      = 0;
     took_new     = 0;
+    last_rank    = 0;
 
     for (int offset = 0; offset < 30; offset++) begin
       // The new set differs from the armed and the active one, so the marked word tells them apart
@@ -1294,6 +1298,12 @@ module nlpc_tb;
       while (next_set == armed_set || 40 + next_set == active_index);
       marked = telling_word(active_vector, vectors[armed_set], vectors[next_set]);
       resolutions.delete();
+
+      // Address phase on an even hclk edge, so that the LOAD write reaches
+      // the core at the same clk edge in every trial
+      align_hclk();
+      if (hclk_edges % 2 != 0)
+        hclk_tick();
       fork
         ahb_write(ADDR_LOAD, 32'(40 + next_set));
         begin
@@ -1340,6 +1350,11 @@ module nlpc_tb;
       end
       if (outcome != -1)
         check(drops === 32'd0, $sformatf("offset %0d: DROP_COUNT %h", offset, drops));
+
+      // Later markers move through the outcomes in this order only
+      rank = (outcome == 0) ? (flags[1] ? 1 : 0) : (outcome == -1) ? 2 : (outcome == 1) ? 3 : -1;
+      check(rank >= last_rank, $sformatf("offset %0d: outcome out of order after the one at offset %0d", offset, offset - 1));
+      last_rank = rank;
       $display("conflict: marker %0d clk cycles after the LOAD address phase: %s", offset,
                (outcome == 0) ? (flags[1] ? "marker taken, LOAD refused" : "marker taken, LOAD after the flight") :
                (outcome == -1) ? "LOAD first, marker dropped" : (outcome == 1) ? "new set loaded before the marker" : "undecided");
@@ -1358,7 +1373,9 @@ module nlpc_tb;
       end
     end
     $display("conflict: refused %0d, after flight %0d, dropped %0d, new set first %0d", refused, after_flight, dropped, took_new);
-    check(refused > 0, "no marker met a LOAD request inside the swap flight");
+    // Refused for a marker at the write's own edge and for one at stages 1 to 6
+    check(refused == SWAP_FLIGHT + 1,
+          $sformatf("%0d marker offsets refused the LOAD request, expected %0d", refused, SWAP_FLIGHT + 1));
     check(dropped + took_new > 0, "no LOAD request took effect ahead of the marker");
     check(after_flight > 0, "no LOAD request followed a finished swap");
   endtask
