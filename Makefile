@@ -200,3 +200,22 @@ ci:
 doc-images: tile-picture top-report
 	convert build/nlpc_tile/tile_routed.png -resize 300x -colors 64 doc/images/nlpc_tile_routed.png
 	convert build/nlpc_top/placed.png -resize 600x -colors 64 doc/images/nlpc_top_placed.png
+
+# =============================================================================
+# Own checks and the full sign-off build
+# =============================================================================
+
+.PHONY: check-four-state check-scan signoff
+check-four-state: tile-synth top-synth
+	scripts/four_state.sh
+
+check-scan: tile-cts top-cts
+	scripts/scan_shift.sh
+
+# Every level from a clean checkout, the sign-off command at each, then the
+# project's own checks. The top stops at its clock tree until it routes.
+signoff: tile-final tile-views
+	signoff run signoff/nlpc_tile.toml --out build/signoff/nlpc_tile
+	$(MAKE) top-route
+	signoff run signoff/nlpc_top.toml --out build/signoff/nlpc_top
+	$(MAKE) check-four-state check-scan
