@@ -50,8 +50,13 @@ the hand-off views are open. Figures below name the run that made them.
 - Flat timing of the whole block at both corners and in both modes
   (`scripts/flat_timing.tcl`, not yet run on routed data).
 - Hand-off views of the top (LEF, GDS, netlist, SPEF) and its IR drop.
-- The scan shift simulation and the four-state reset simulation run on
-  netlists; their status is given in `runs/README.rst`.
+- The scan shift simulation (all 19 chains) and the four-state reset
+  simulation pass on the clock-tree and synthesized netlists (run record
+  007); they are to be repeated on routed netlists.
+- Three mutants survive that no port-level run can show (run record 007).
+- The locked limits give planned cell counts of 50,000 (tile) and 26,000
+  (top), twice the specification's 25,000 and 13,000; this is listed in
+  `signoff/pending`.
 
 ## Repository
 
