@@ -88,7 +88,7 @@ ImageMagick and Python 3.
 `make top-place` places the top. Stages run again only when the content of
 their inputs changes. `build/` may be a link to a cache folder.
 
-The test command, which CI runs (about 11 minutes):
+The test command, which CI runs (about 12 minutes on this machine):
 
 ```
 make ci
