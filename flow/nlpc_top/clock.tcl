@@ -1,21 +1,15 @@
 # ============================================================================
-# clock.tcl            After the tree: SRAM clock, budgets, balance, repair
+# clock.tcl            After the tree: budgets, balance, SRAM clock, repair
 # ============================================================================
 
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# SRAM clock leaf
+# Tree as built
 # ----------------------------------------------------------------------------
 
-# The SRAM gets a clock buffer of its own at its clock pin, which keeps the
-# pin's 25 fF off the register leaves. The buffer taps the tree above the
-# registers that write and address the SRAM, ahead of their clock gates.
-# Each tap whose nearest pin lies within NLPC_SRAM_TAP_REACH_UM is timed in
-# turn, from the latest, and the first one that leaves every SRAM
-# input NLPC_SRAM_HOLD_MARGIN_PS of hold slack at both corners is kept: the
-# SRAM then runs just early enough for its 50 ps hold, with no buffers on
-# its 140 write-data and address inputs.
+# The SDC is read again with the tree built, so that each port budget counts
+# from the registers' mean clock arrival.
 set ::clock_tree_built 1
 source $::env(NLPC_SDC_FILE)
 estimate_parasitics -placement
@@ -64,6 +58,347 @@ proc worst_hold {pins corner} {
   return $worst
 }
 
+# ----------------------------------------------------------------------------
+# Balance: every register of clk on one edge with the tile's registers
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the mean clock arrival of the top's registers,
+# the port registers must lie within 5% of the period of that mean, and the
+# lanes' boundary registers must see the same edge as their tile's registers
+# (the tile's clock pin plus NLPC_TILE_INSERTION_PS at the slow corner,
+# NLPC_TILE_INSERTION_FAST_PS at the fast one). The tree builder leaves the
+# tiles and the leaves below the clock gates up to 250 ps apart across the
+# die, and balancing each lane on its own left the lanes 290 ps apart and
+# the capture registers off the mean. So every leaf of clk (the register
+# pins on one net) and every tile is a group, and each group that is early
+# against the latest group of the whole die gets buffers in front of its
+# pins, a few at a time, until all agree within NLPC_LANE_SKEW_PS. Wire and
+# cell delays scale apart between corners, and a chain of buffers is
+# NLPC_CLOCK_STAGE_RATIO times slower at the slow corner than at the fast
+# one, so a group whose own leads at the two corners differ by another
+# ratio can't meet both. Its lead is the delay at the slow corner that
+# leaves it as far off at one corner as at the other: D with
+# slow_lead - D = D / ratio - fast_lead.
+set ::tile_insertion(slow) $::env(NLPC_TILE_INSERTION_PS)
+set ::tile_insertion(fast) $::env(NLPC_TILE_INSERTION_FAST_PS)
+set stage_ratio $::env(NLPC_CLOCK_STAGE_RATIO)
+set tolerance  $::env(NLPC_LANE_SKEW_PS)
+set stage_ps   $::env(NLPC_CLOCK_STAGE_PS)
+set stage_master [[ord::get_db] findMaster $::env(NLPC_CLOCK_DELAY_BUFFER)]
+set balanced_clock $::env(NLPC_BALANCED_CLOCK)
+
+proc mean {values} {
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [expr {$sum / [llength $values]}]
+}
+
+# Rising clock arrival at a pin, in ps, at one corner: midway between the
+# early and the late arrival, as the port budgets count it
+proc arrival_at {pin corner} {
+  set sum 0.0
+  foreach side {min max} {
+    set path [find_timing_paths -rise_to $pin -unconstrained -path_delay $side -scenes $corner]
+    set sum [expr {$sum + [$path data_arrival_time] * 1e12}]
+  }
+  return [expr {$sum / 2}]
+}
+
+# The clock port above a pin, through buffers and clock gates, or ""
+proc root_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {[string match ICG* $cell]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB)} $cell]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Groups: {name {slow fast} {iterms to delay}}. A leaf is the set of
+# register clock pins on one net; its arrival is the mean of up to four of
+# them. A tile's arrival is its clock pin's plus the tile's insertion delay.
+proc clock_groups {clock} {
+  set samples [dict create]
+  set pins    [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    if {[root_port $iterm] ne $clock} {
+      continue
+    }
+    set key [[$iterm getNet] getName]
+    dict lappend pins $key $iterm
+    if {![dict exists $samples $key] || [llength [dict get $samples $key]] < 4} {
+      dict lappend samples $key $pin
+    }
+  }
+  set groups {}
+  dict for {key sampled} $samples {
+    set times {}
+    foreach corner {slow fast} {
+      lappend times [mean [lmap pin $sampled {arrival_at $pin $corner}]]
+    }
+    lappend groups [list $key $times [dict get $pins $key]]
+  }
+  foreach tile [get_cells -filter "ref_name == nlpc_tile" *] {
+    set inst [sta::sta_to_db_inst $tile]
+    set pin [get_pins -of_objects $tile -filter "lib_pin_name == clk"]
+    set times {}
+    foreach corner {slow fast} {
+      lappend times [expr {[arrival_at $pin $corner] + $::tile_insertion($corner)}]
+    }
+    lappend groups [list [$inst getName] $times [list [$inst findITerm clk]]]
+  }
+  return $groups
+}
+
+proc report_groups {groups label} {
+  foreach corner {slow fast} index {0 1} {
+    set times [lmap group $groups {lindex $group 1 $index}]
+    set sorted [lsort -real -index 1 [lmap group $groups {list [lindex $group 0] [lindex $group 1 $index]}]]
+    puts [format "clock: %s %s %d groups, arrival min %.1f mean %.1f max %.1f ps, spread %.1f ps" \
+      $label $corner [llength $groups] [tcl::mathfunc::min {*}$times] [mean $times] \
+      [tcl::mathfunc::max {*}$times] [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+    puts [format "clock: %s %s earliest %s, latest %s" $label $corner \
+      [join [lmap entry [lrange $sorted 0 2] {format "%s %.1f" {*}$entry}] ", "] \
+      [join [lmap entry [lrange $sorted end-2 end] {format "%s %.1f" {*}$entry}] ", "]]
+  }
+}
+
+# The clock nets below a net, and the groups (leaf and tile names) on it
+proc clock_loads {net} {
+  set children {}
+  set keys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set cell [$master getName]
+    if {[$master isBlock]} {
+      if {$cell eq "nlpc_tile"} {
+        lappend keys [$inst getName]
+      }
+    } elseif {[regexp {^(BUF|HB)} $cell]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        lappend children $out
+      }
+    } elseif {[string match ICG* $cell]} {
+      set out [[$inst findITerm GCLK] getNet]
+      if {$out ne "NULL"} {
+        lappend children $out
+      }
+    } elseif {[$net getName] ni $keys} {
+      lappend keys [$net getName]
+    }
+  }
+  return [list $children $keys]
+}
+
+# Least lead of any group below a net; 1e30 where there is none
+proc least_lead {net leads} {
+  lassign [clock_loads $net] children keys
+  set least 1e30
+  foreach key $keys {
+    if {[dict exists $leads $key]} {
+      set least [expr {min($least, [dict get $leads $key])}]
+    }
+  }
+  foreach child $children {
+    set least [expr {min($least, [least_lead $child $leads])}]
+  }
+  dict set ::least_leads [$net getName] $least
+  return $least
+}
+
+# A chain of count buffers between a net and the given loads
+proc insert_chain {net iterms count master x y base} {
+  set block [ord::get_db_block]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    incr ::clock_delay_serial
+    set inst [odb::dbInst_create $block $master "clock_delay_${::clock_delay_serial}_${base}"]
+    set out [odb::dbNet_create $block "clock_delay_${::clock_delay_serial}_net"]
+    $out setSigType CLOCK
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    $inst setSourceType TIMING
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $out
+    set net $out
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr ::clock_delay_added $count
+}
+
+# Top down: a net whose every group is early by more than a stage gets a
+# chain in front of all its loads, at its driver and of its driver's
+# strength, for most of the least lead below it; the groups below are
+# measured again before the next round. A leaf group that is still early
+# gets its own chain beside its registers. Chains make up 80% of a lead at
+# NLPC_CLOCK_STAGE_PS a stage, so that the rounds approach the target from
+# below: a group that ends up late can't be mended.
+proc delay_below {net groups leads} {
+  set least [dict get $::least_leads [$net getName]]
+  if {$least >= 1e29} {
+    return
+  }
+  lassign [clock_loads $net] children keys
+  set count [expr {int(0.8 * $least / $::stage_ps)}]
+  if {$count >= 1} {
+    set driver [driver_of $net]
+    # Below a clock gate the chain goes ahead of the gate, so that the
+    # gate's enable is timed against the edge its registers see
+    if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gate [$driver getInst]
+      set clock_pin [$gate findITerm CLK]
+      lassign [$clock_pin getAvgXY] found x y
+      regsub -all {[/.\[\]\\]} [$gate getName] _ base
+      insert_chain [$clock_pin getNet] [list $clock_pin] $count $::leaf_master $x $y $base
+      return
+    }
+    set master $::trunk_master
+    if {$driver ne ""} {
+      lassign [$driver getAvgXY] found x y
+      set cell [[$driver getInst] getMaster]
+      if {[regexp {^BUF} [$cell getName]]} {
+        set master $cell
+      }
+    } else {
+      set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    regsub -all {[/.\[\]\\]} [$net getName] _ base
+    insert_chain $net $loads $count $master $x $y $base
+    return
+  }
+  foreach key $keys {
+    if {![dict exists $leads $key]} {
+      continue
+    }
+    set rest [dict get $leads $key]
+    if {$rest <= $::tolerance} {
+      continue
+    }
+    set iterms [dict get $groups $key]
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    regsub -all {[/.\[\]\\]} $key _ base
+    insert_chain [[lindex $iterms 0] getNet] $iterms [expr {max(1, int(0.8 * $rest / $::stage_ps))}] \
+      $::leaf_master [expr {round([mean $xs])}] [expr {round([mean $ys])}] $base
+  }
+  foreach child $children {
+    delay_below $child $groups $leads
+  }
+}
+
+set ::stage_ps $stage_ps
+set ::tolerance $tolerance
+set ::leaf_master $stage_master
+set ::trunk_master [[ord::get_db] findMaster $::env(NLPC_CLOCK_TRUNK_BUFFER)]
+set ::clock_delay_serial 0
+set ::clock_delay_added 0
+set root [[$block findBTerm $balanced_clock] getNet]
+
+set groups [clock_groups $balanced_clock]
+if {![llength $groups]} {
+  error "clock: no register of $balanced_clock found"
+}
+report_groups $groups before
+# The target at each corner is the arrival that 99% of the groups reach
+# (a few leaves that the tree builder's wire repair made late would
+# otherwise set it for the whole die). Those later than it are named.
+proc percentile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {min([llength $sorted] - 1, int($fraction * [llength $sorted]))}]]
+}
+set latest_slow [percentile [lmap group $groups {lindex $group 1 0}] 0.99]
+set latest_fast [percentile [lmap group $groups {lindex $group 1 1}] 0.99]
+puts [format "clock: target %.1f ps at the slow corner, %.1f ps at the fast one" $latest_slow $latest_fast]
+foreach group $groups {
+  lassign $group name times
+  if {[lindex $times 0] > $latest_slow + $tolerance || [lindex $times 1] > $latest_fast + $tolerance} {
+    puts [format "clock: late group %s at %.1f / %.1f ps" $name {*}$times]
+  }
+}
+for {set round 1} {$round <= 20} {incr round} {
+  set before $::clock_delay_added
+  set leads [dict create]
+  set members [dict create]
+  foreach group $groups {
+    lassign $group name times iterms
+    lassign $times slow fast
+    set slow_lead [expr {$latest_slow - $slow}]
+    set fast_lead [expr {$latest_fast - $fast}]
+    dict set leads $name [expr {($slow_lead + $fast_lead) / (1.0 + 1.0 / $stage_ratio)}]
+    dict set members $name $iterms
+  }
+  set ::least_leads [dict create]
+  least_lead $root $leads
+  delay_below $root $members $leads
+  set added [expr {$::clock_delay_added - $before}]
+  if {!$added} {
+    break
+  }
+  estimate_parasitics -placement
+  set groups [clock_groups $balanced_clock]
+  puts "clock: round $round, $added stages"
+  report_groups $groups "round $round"
+}
+report_groups $groups after
+set delayed $::clock_delay_added
+puts "clock: $delayed buffers added to balance $balanced_clock"
+
+# ----------------------------------------------------------------------------
+# SRAM clock leaf
+# ----------------------------------------------------------------------------
+
+# The SRAM gets a clock buffer of its own at its clock pin, which keeps the
+# pin's 25 fF off the register leaves. The buffer taps the tree above the
+# registers that write and address the SRAM, ahead of their clock gates.
+# Each tap whose nearest pin lies within NLPC_SRAM_TAP_REACH_UM is timed in
+# turn, from the latest, and the first one that leaves every SRAM
+# input NLPC_SRAM_HOLD_MARGIN_PS of hold slack at both corners is kept: the
+# SRAM then runs just early enough for its 50 ps hold, with no buffers on
+# its 140 write-data and address inputs.
 set margin     $::env(NLPC_SRAM_HOLD_MARGIN_PS)
 set reach      $::env(NLPC_SRAM_TAP_REACH_UM)
 set buffer_master [[ord::get_db] findMaster $::env(NLPC_SRAM_CLOCK_BUFFER)]
@@ -152,167 +487,6 @@ foreach entry $::sram_clock_pins {
   estimate_parasitics -placement
   puts "clock: $sram_name/clk on its own buffer from [$chosen getName]"
 }
-
-# ----------------------------------------------------------------------------
-# Port budgets from the built tree
-# ----------------------------------------------------------------------------
-
-# The SDC was read again above, with the tree built, so each budget now
-# counts from the registers' mean clock arrival.
-
-# ----------------------------------------------------------------------------
-# Balance against the tile
-# ----------------------------------------------------------------------------
-
-# Each lane's boundary registers (window, broadcast and reset) and its
-# tile's own registers should see the same edge: the tile's registers sit
-# the tile's insertion delay after its clock pin (NLPC_TILE_INSERTION_PS at
-# the slow corner, NLPC_TILE_INSERTION_FAST_PS at the fast one). The tree
-# builder leaves the tiles, the lanes' clock-gate branches and their free
-# registers up to 160 ps apart. Within each lane every group that is early
-# (the tile, a clock gate with its registers, or the free registers) gets
-# one more buffer in front of its clock pins each round, until all agree
-# with the latest within NLPC_LANE_SKEW_PS. Wire and cell delays scale
-# apart between corners, so a group's lead is taken as the mean of its
-# slow lead and its fast lead scaled to the slow corner.
-set ::tile_insertion(slow) $::env(NLPC_TILE_INSERTION_PS)
-set ::tile_insertion(fast) $::env(NLPC_TILE_INSERTION_FAST_PS)
-set corner_scale [expr {double($::tile_insertion(slow)) / $::tile_insertion(fast)}]
-set tolerance $::env(NLPC_LANE_SKEW_PS)
-set stage_master [[ord::get_db] findMaster $::env(NLPC_SRAM_CLOCK_BUFFER)]
-
-proc mean {values} {
-  set sum 0.0
-  foreach value $values {
-    set sum [expr {$sum + $value}]
-  }
-  return [expr {$sum / [llength $values]}]
-}
-
-# Rising clock arrival at a pin, in ps, at one corner
-proc arrival_at {pin corner} {
-  set side [expr {$corner eq "fast" ? "min" : "max"}]
-  set path [find_timing_paths -rise_to $pin -unconstrained -path_delay $side -scenes $corner]
-  return [expr {[$path data_arrival_time] * 1e12}]
-}
-
-# The clock gate above a register, through buffers, or "" when there is none
-proc gate_above {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return $inst
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
-}
-
-# Per lane: group name, arrival at each corner (mean of up to four of its
-# registers), clock pins to delay
-proc lane_groups {} {
-  set samples [dict create]
-  set pins    [dict create]
-  foreach pin [sta::all_registers -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || ![regexp {^g_lane\\?\[(\d+)\\?\]\.u_lane_regs} [[$iterm getInst] getName] -> lane]} {
-      continue
-    }
-    set gate [gate_above $iterm]
-    if {$gate eq ""} {
-      set key [list $lane "g_lane_${lane}_free"]
-      dict lappend pins $key $iterm
-    } else {
-      set key [list $lane [$gate getName]]
-      dict set pins $key [list [$gate findITerm CLK]]
-    }
-    if {![dict exists $samples $key] || [llength [dict get $samples $key]] < 4} {
-      dict lappend samples $key $pin
-    }
-  }
-  set groups [dict create]
-  dict for {key sampled} $samples {
-    lassign $key lane name
-    set times {}
-    foreach corner {slow fast} {
-      lappend times [mean [lmap pin $sampled {arrival_at $pin $corner}]]
-    }
-    dict lappend groups $lane [list $name $times [dict get $pins $key]]
-  }
-  foreach tile [get_cells -filter "ref_name == nlpc_tile" *] {
-    set inst [sta::sta_to_db_inst $tile]
-    regexp {^g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane
-    set pin [get_pins -of_objects $tile -filter "lib_pin_name == clk"]
-    set times {}
-    foreach corner {slow fast} {
-      lappend times [expr {[arrival_at $pin $corner] + $::tile_insertion($corner)}]
-    }
-    dict lappend groups $lane [list [$inst getName] $times [list [$inst findITerm clk]]]
-  }
-  return $groups
-}
-
-proc report_lanes {groups label} {
-  foreach corner {slow fast} index {0 1} {
-    set worst 0.0
-    foreach lane [lsort -integer [dict keys $groups]] {
-      set times [lmap group [dict get $groups $lane] {lindex $group 1 $index}]
-      set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
-      set worst [expr {max($worst, $spread)}]
-      puts [format "clock: %s %s lane %2d spread %6.1f ps: %s" $label $corner $lane $spread \
-        [join [lmap group [dict get $groups $lane] {format "%s %.1f" [lindex [split [regsub {/u_icg$} [lindex $group 0] ""] /] end] [lindex $group 1 $index]}] ", "]]
-    }
-    puts [format "clock: %s %s worst lane spread %.1f ps" $label $corner $worst]
-  }
-}
-
-set groups [lane_groups]
-report_lanes $groups before
-set delayed 0
-for {set round 1} {$round <= 12} {incr round} {
-  set added 0
-  dict for {lane members} $groups {
-    set latest_slow [tcl::mathfunc::max {*}[lmap group $members {lindex $group 1 0}]]
-    set latest_fast [tcl::mathfunc::max {*}[lmap group $members {lindex $group 1 1}]]
-    foreach group $members {
-      lassign $group name times iterms
-      lassign $times slow fast
-      set lead [expr {(($latest_slow - $slow) + ($latest_fast - $fast) * $corner_scale) / 2}]
-      if {$lead <= $tolerance} {
-        continue
-      }
-      regsub -all {[/.\[\]\\]} $name _ base
-      set stage [odb::dbInst_create $block $stage_master "${base}_clock_delay_$round"]
-      set stage_net [odb::dbNet_create $block "${base}_clock_delay_${round}_net"]
-      $stage_net setSigType CLOCK
-      set first [lindex $iterms 0]
-      lassign [$first getAvgXY] found x y
-      $stage setLocation $x $y
-      $stage setPlacementStatus PLACED
-      $stage setSourceType TIMING
-      [$stage findITerm A] connect [$first getNet]
-      [$stage findITerm Y] connect $stage_net
-      foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $stage_net
-      }
-      incr added
-    }
-  }
-  if {!$added} {
-    break
-  }
-  incr delayed $added
-  estimate_parasitics -placement
-  set groups [lane_groups]
-}
-report_lanes $groups after
-puts "clock: $delayed buffers added to balance the lanes"
 
 # The balance moved the mean clock arrival, so the port budgets are read
 # again before repair

@@ -128,8 +128,15 @@ export NLPC_SRAM_CLOCK_BUFFER    = BUFx4_ASAP7_75t_L
 export NLPC_SRAM_HOLD_MARGIN_PS  = 20
 export NLPC_SRAM_TAP_REACH_UM    = 120
 
-# Lanes: boundary registers and tile registers within this of each other
+# Every leaf of clk and every tile's registers within this of the latest,
+# by chains of delay buffers of about this delay each at the slow corner
+export NLPC_BALANCED_CLOCK       = clk
 export NLPC_LANE_SKEW_PS         = 15
+export NLPC_CLOCK_DELAY_BUFFER   = BUFx4_ASAP7_75t_L
+export NLPC_CLOCK_TRUNK_BUFFER   = BUFx8_ASAP7_75t_L
+export NLPC_CLOCK_STAGE_PS       = 25
+# Slow over fast delay of those chains, as measured on the placed top
+export NLPC_CLOCK_STAGE_RATIO    = 1.35
 
 # Hold repair on scan links between clock-gate branches needs more than the
 # stock 20% of buffers
