@@ -212,10 +212,12 @@ check-four-state: tile-synth top-synth
 check-scan: tile-cts top-cts
 	scripts/scan_shift.sh
 
-# Every level from a clean checkout, the sign-off command at each, then the
-# project's own checks. The top stops at its clock tree until it routes.
+# Every level from a clean checkout to GDS, the sign-off command at each,
+# then the project's own checks and the hand-off views. The bump points are
+# made again and must match the committed ones.
 signoff: tile-final tile-views
 	signoff run signoff/nlpc_tile.toml --out build/signoff/nlpc_tile
-	$(MAKE) top-route
+	$(MAKE) top-final top-bumps
+	git diff --exit-code signoff/nlpc_top.power.toml
 	signoff run signoff/nlpc_top.toml --out build/signoff/nlpc_top
-	$(MAKE) check-four-state check-scan
+	$(MAKE) check-four-state check-scan flat-timing handoff

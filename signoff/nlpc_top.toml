@@ -2,7 +2,7 @@
 # nlpc_top.toml        Sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/nlpc_top.limits.toml"
+include = ["signoff/nlpc_top.limits.toml", "signoff/nlpc_top.power.toml"]
 design  = "design.json"
 patience = 4
 
@@ -23,6 +23,16 @@ name = "nlpc_tile"
 lef  = "build/nlpc_tile/views/nlpc_tile.lef"
 gds  = "build/nlpc_tile/results/asap7/nlpc_tile/base/6_final.gds"
 lib  = { slow = "build/nlpc_tile/views/nlpc_tile_slow.lib", typical = "build/nlpc_tile/views/nlpc_tile_typical.lib", fast = "build/nlpc_tile/views/nlpc_tile_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Bump feed points come from signoff/nlpc_top.power.toml. The SRAM's model
+# has no power, so it is taken at the 4 mW that the specification assumes;
+# each tile counts at its own sign-off run's power.
+[power]
+macro_mw.fakeram_256x128 = 4.0
 
 # ----------------------------------------------------------------------------
 # Modes

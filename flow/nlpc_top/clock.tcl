@@ -338,6 +338,14 @@ set ::clock_delay_serial 0
 set ::clock_delay_added 0
 set root [[$block findBTerm $balanced_clock] getNet]
 
+# Clock wires between channels detour around the tiles, which the
+# placement estimate missed by up to 200 ps at the capture registers, so the
+# balance reads global-route parasitics and routes each round's changes
+set_global_routing_layer_adjustment $::env(NLPC_SIGNAL_LAYERS) $::env(NLPC_LAYER_ADJUSTMENT)
+set_routing_layers -signal $::env(NLPC_SIGNAL_LAYERS) -clock $::env(NLPC_CLOCK_LAYERS)
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+
 set groups [clock_groups $balanced_clock]
 if {![llength $groups]} {
   error "clock: no register of $balanced_clock found"
@@ -373,12 +381,14 @@ for {set round 1} {$round <= 20} {incr round} {
   }
   set ::least_leads [dict create]
   least_lead $root $leads
+  global_route -start_incremental
   delay_below $root $members $leads
+  global_route -end_incremental
   set added [expr {$::clock_delay_added - $before}]
   if {!$added} {
     break
   }
-  estimate_parasitics -placement
+  estimate_parasitics -global_routing
   set groups [clock_groups $balanced_clock]
   puts "clock: round $round, $added stages"
   report_groups $groups "round $round"
@@ -461,13 +471,17 @@ foreach entry $::sram_clock_pins {
       puts [format "clock: tap %s is %.0f um away, beyond reach" [$tap getName] $distance]
       continue
     }
+    global_route -start_incremental
     $input connect $tap
-    estimate_parasitics -placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
     set fast [worst_hold $inputs fast]
     set slow [worst_hold $inputs slow]
     set arrival [get_property [get_pins $sram_name/clk] arrival_max_rise]
     puts [format "clock: tap %-40s SRAM clock %6.1f ps, input hold fast %6.1f slow %6.1f ps" [$tap getName] $arrival $fast $slow]
+    global_route -start_incremental
     $input disconnect
+    global_route -end_incremental
     if {min($fast, $slow) >= $margin} {
       set chosen $tap
       break
@@ -483,15 +497,20 @@ foreach entry $::sram_clock_pins {
     set chosen [lindex $best 0]
     puts "clock: no tap leaves $margin ps of hold at $sram_name, the best is kept for hold repair"
   }
+  global_route -start_incremental
   $input connect $chosen
-  estimate_parasitics -placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
   puts "clock: $sram_name/clk on its own buffer from [$chosen getName]"
 }
 
 # The balance moved the mean clock arrival, so the port budgets are read
 # again before repair
 source $::env(NLPC_SDC_FILE)
-estimate_parasitics -placement
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -502,5 +521,10 @@ estimate_parasitics -placement
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 
 repair_timing_helper -max_buffer_percent $::env(NLPC_MAX_BUFFER_PERCENT)
+
+# The global router's callbacks stay on after the first route, and a
+# placement change outside an incremental pass crashes it
+global_route -start_incremental
 detailed_placement
+global_route -end_incremental
 check_placement -verbose

@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_pre.tcl        Before the tree: wire model and SRAM clock pin
+# clock_pre.tcl        Before the tree: wire model, gate copies, SRAM pin
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -36,3 +36,99 @@ foreach inst [$block getInsts] {
 if {![llength $::sram_clock_pins]} {
   error "clock_pre: no fakeram_256x128 found"
 }
+
+# ----------------------------------------------------------------------------
+# Clock gate copies
+# ----------------------------------------------------------------------------
+
+# A clock gate whose registers lie in several channels (the output capture
+# has a register beside every tile's outputs) would get one tree across the
+# die, and its wires would be routed around the tiles. Such a gate is
+# copied once for each cluster of its registers, the clusters being split
+# where the registers leave a gap of more than NLPC_GATE_GAP_UM, first
+# across and then along the channels. Each copy shares the gate's clock,
+# enable and test enable, and is placed at its cluster's centre.
+set dbu [$block getDbUnitsPerMicron]
+set gap [expr {round($::env(NLPC_GATE_GAP_UM) * $dbu)}]
+
+proc split_by_gap {items index gap} {
+  set clusters {}
+  set current {}
+  set last ""
+  foreach item [lsort -integer -index $index $items] {
+    set value [lindex $item $index]
+    if {$last ne "" && $value - $last > $gap} {
+      lappend clusters $current
+      set current {}
+    }
+    lappend current $item
+    set last $value
+  }
+  if {[llength $current]} {
+    lappend clusters $current
+  }
+  return $clusters
+}
+
+set copies 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set out [[$gate findITerm GCLK] getNet]
+  if {$out eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$out getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set clusters {}
+  foreach column [split_by_gap $sinks 1 $gap] {
+    lappend clusters {*}[split_by_gap $column 2 $gap]
+  }
+  if {[llength $clusters] < 2} {
+    continue
+  }
+  regsub -all {[/.\[\]\\]} [$gate getName] _ base
+  set index 0
+  foreach cluster $clusters {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 1}]] / double([llength $cluster]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 2}]] / double([llength $cluster]))}]
+    if {$index == 0} {
+      # The gate itself serves the first cluster
+      set copy $gate
+      set net $out
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "${base}_copy_$index"]
+      set net [odb::dbNet_create $block "${base}_copy_${index}_clk"]
+      $net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$copy findITerm GCLK] connect $net
+      $copy setSourceType TIMING
+      incr copies
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    foreach sink $cluster {
+      set iterm [lindex $sink 0]
+      if {[$iterm getNet] ne $net} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    incr index
+  }
+  puts "clock_pre: [$gate getName] in [llength $clusters] copies for [llength $sinks] registers"
+}
+if {$copies} {
+  detailed_placement
+  check_placement
+}
+puts "clock_pre: $copies clock gate copies"

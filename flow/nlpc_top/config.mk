@@ -111,6 +111,7 @@ export POST_DETAIL_PLACE_TCL = $(NLPC_FLOW)/supply.tcl
 export NLPC_TILE_INSERTION_PS      ?= 290
 export NLPC_TILE_INSERTION_FAST_PS ?= 160
 export PRE_CTS_TCL            = $(NLPC_FLOW)/clock_pre.tcl
+export NLPC_GATE_GAP_UM       = 20
 export POST_CTS_TCL           = $(NLPC_FLOW)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 20
@@ -118,8 +119,11 @@ export SETUP_SLACK_MARGIN     = 0
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # The stock call, without the tree's non-default rules: repair_timing after
-# the tree stops on them with ODB-0445.
+# the tree stops on them with ODB-0445. Leaves stay narrower than a tile
+# (55 um), since a leaf that spans two channels is routed around the tile
+# between them.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+                  -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
                   -buf_list "$(CTS_BUF_LIST)"
 
 # SRAM clock leaf: the fakeram needs 50 ps of hold on every input, and its
@@ -127,6 +131,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 export NLPC_SRAM_CLOCK_BUFFER    = BUFx4_ASAP7_75t_L
 export NLPC_SRAM_HOLD_MARGIN_PS  = 20
 export NLPC_SRAM_TAP_REACH_UM    = 120
+
+# The balance reads global-route parasitics, routed as the platform's
+# global-route settings route them
+export NLPC_SIGNAL_LAYERS        = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export NLPC_CLOCK_LAYERS         = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export NLPC_LAYER_ADJUSTMENT     = 0.25
 
 # Every leaf of clk and every tile's registers within this of the latest,
 # by chains of delay buffers of about this delay each at the slow corner

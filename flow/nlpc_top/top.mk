@@ -7,7 +7,7 @@ NLPC_TOP_FLOW    := $(NLPC_TOP_ROOT)/flow/nlpc_top
 NLPC_TOP_WORK    ?= $(NLPC_TOP_ROOT)/build/nlpc_top
 NLPC_TOP_RESULTS  = $(NLPC_TOP_WORK)/results/asap7/nlpc_top/base
 NLPC_TOP_STAMPS   = $(NLPC_TOP_WORK)/stamps
-NLPC_TOP_CORES   ?= 4
+NLPC_TOP_CORES   ?= 8
 FLOW_HOME        ?= /opt/orfs/flow
 
 # ----------------------------------------------------------------------------
@@ -103,6 +103,44 @@ top-route: top-grt
 	  --previous $(NLPC_TOP_STAMPS)/grt --output $(NLPC_TOP_RESULTS)/5_route.odb \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Fill, final report and GDS. The tile's GDS joins the merge here alone: the
+# platform adds it to GDS_FILES, which every stage's inputs would count.
+NLPC_TOP_TILE_GDS ?= $(NLPC_TOP_ROOT)/build/nlpc_tile/results/asap7/nlpc_tile/base/6_final.gds
+
+.PHONY: top-final
+top-final: top-route
+	@test -s $(NLPC_TOP_TILE_GDS) || { echo "top-final: no tile GDS at $(NLPC_TOP_TILE_GDS)"; exit 1; }
+	python3 $(NLPC_TOP_ROOT)/flow/common/stage.py --root $(NLPC_TOP_ROOT) --flow-home $(FLOW_HOME) \
+	  --make "$(NLPC_TOP_FLOW_MAKE) ADDITIONAL_GDS=$(NLPC_TOP_TILE_GDS)" \
+	  --stage final --stamp $(NLPC_TOP_STAMPS)/final \
+	  --previous $(NLPC_TOP_STAMPS)/route --output $(NLPC_TOP_RESULTS)/6_final.gds \
+	  --extra $(NLPC_TOP_TILE_GDS) \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# Views for integration: both levels' GDS, LEF and netlists, the tile's
+# Liberty, the top's pin order and the flat timing reports
+NLPC_HANDOFF      = $(NLPC_TOP_ROOT)/build/handoff
+NLPC_TILE_RESULTS = $(NLPC_TOP_ROOT)/build/nlpc_tile/results/asap7/nlpc_tile/base
+
+.PHONY: handoff
+handoff: top-final
+	@rm -rf $(NLPC_HANDOFF) && mkdir -p $(NLPC_HANDOFF)
+	HANDOFF_DIR=$(NLPC_HANDOFF) $(NLPC_TOP_FLOW_MAKE) run RUN_SCRIPT=$(NLPC_TOP_FLOW)/handoff.tcl \
+	  RUN_LOG_NAME_STEM=7_handoff > $(NLPC_TOP_WORK)/handoff.log 2>&1 || { tail -20 $(NLPC_TOP_WORK)/handoff.log; exit 1; }
+	cp $(NLPC_TOP_RESULTS)/6_final.gds $(NLPC_HANDOFF)/nlpc_top.gds
+	cp $(NLPC_TOP_RESULTS)/6_final.v $(NLPC_HANDOFF)/nlpc_top.v
+	cp $(NLPC_TILE_RESULTS)/6_final.gds $(NLPC_HANDOFF)/nlpc_tile.gds
+	cp $(NLPC_TILE_RESULTS)/6_final.v $(NLPC_HANDOFF)/nlpc_tile.v
+	cp $(NLPC_TOP_TILE_ABSTRACT)/nlpc_tile.lef $(NLPC_TOP_TILE_ABSTRACT)/nlpc_tile_slow.lib \
+	  $(NLPC_TOP_TILE_ABSTRACT)/nlpc_tile_fast.lib $(NLPC_HANDOFF)/
+	@if [ -d $(NLPC_TOP_ROOT)/build/flat ]; then cp -r $(NLPC_TOP_ROOT)/build/flat $(NLPC_HANDOFF)/flat_timing; \
+	  else echo "handoff: no flat timing reports in build/flat"; exit 1; fi
+	cd $(NLPC_HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@for file in nlpc_top.gds nlpc_top.lef nlpc_top.v nlpc_top_pins.csv nlpc_tile.gds nlpc_tile.lef nlpc_tile.v \
+	  nlpc_tile_slow.lib nlpc_tile_fast.lib; do \
+	  test -s $(NLPC_HANDOFF)/$$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
+	@echo "handoff: views in $(NLPC_HANDOFF)"
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
@@ -116,7 +154,7 @@ top-report: top-place
 
 # Bump feed points for the sign-off configuration's [power] table
 top-bumps: top-floorplan
-	NLPC_SOURCES=$(NLPC_TOP_WORK)/power_sources.toml \
+	NLPC_SOURCES=$(NLPC_TOP_ROOT)/signoff/nlpc_top.power.toml \
 	  $(NLPC_TOP_FLOW_MAKE) run RUN_SCRIPT=$(NLPC_TOP_FLOW)/bumps.tcl RUN_LOG_NAME_STEM=2_9_bumps
 
 clean-top:
