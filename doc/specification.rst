@@ -260,6 +260,10 @@ side leaves reset. After its own reset each side of the bridge starts or takes
 a transfer only after it has seen the other side's handshake signal low once,
 and the synchronizers that carry those signals have no reset.
 
+A core reset leaves the shadow registers as they are. A load cut by ``rst_n``
+leaves the same beats in every tile, namely those written before the reset
+took effect, with the earlier set's bits in the rest.
+
 A fabric reset alone leaves the datapath, the active set, the armed set and a
 running load untouched. A core reset alone leaves the fabric side's state to
 the rules above. A transfer is completed or dropped as a whole. A coefficient
@@ -284,7 +288,12 @@ and hold and at FF for hold, with 5% on-chip variation, in both modes. In
 ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both are 1.
 
 ``test_mode`` holds each synchronized reset inactive and enables every clock
-gate, so that scan shift is never disturbed by reset or gating. Clock gates
+gate, so that scan shift is never disturbed by reset or gating. At every
+``clk`` edge with ``test_mode`` high, each tile copies its shadow coefficients
+and scale to its active ones, and its shadow registers take the beat held
+beside the tile. ``scan_en`` is raised only while ``test_mode`` is high. With
+``scan_en`` high and ``test_mode`` low the behaviour is not defined, because
+the scan flip-flops shift. Clock gates
 are the kit's integrated clock gates behind ``nlpc_clock_gate``, with the test
 enable driven by ``test_mode`` or ``scan_en``. A clock gate in front of reset
 flip-flops is also enabled while the reset is asserted, so that reset values

@@ -43,6 +43,9 @@ module nlpc_tb;
   localparam int SWAP_DROP   = 2;
   localparam int SWAP_EITHER = 3;
 
+  // Ordinary word whose set is one of shadow_candidates, told by its result
+  localparam int SHADOW_PROBE = 4;
+
   // Ranked pair table (m, n)
   localparam int PAIR_M [28] = '{ 1, -1,  1,  2, -2,  3, -3,  4, -4,  4, -4,  4, -4,  2,
                                  -2,  2, -2,  3, -3,  3, -3,  3, -3,  5, -5,  5, -5,  6};
@@ -417,6 +420,10 @@ module nlpc_tb;
   word_t        expect_queue [$];
   int           resolutions  [$];
 
+  // Sets that a shadow probe word may show, and the one each probe showed
+  logic [255:0] shadow_candidates [$];
+  int           shadow_results    [$];
+
   // Framer stimulus tags, read by the monitor with the word
   int           drive_kind       = SWAP_NONE;
   logic [1:0][255:0] drive_cand  = '0;
@@ -455,6 +462,54 @@ module nlpc_tb;
     active_loaded   = 1'b0;
     markers_taken   = 0;
     markers_dropped = 0;
+  endfunction
+
+  // Every lane must show the same candidate set
+  function automatic void resolve_shadow(logic [255:0] data);
+    logic [639:0] outs     [$];
+    int           hits;
+    int           lanes_of [$];
+    int           choice;
+    int           best;
+    string        text;
+
+    foreach (shadow_candidates[i])
+      outs.push_back(model_word(data, shadow_candidates[i], 1'b0));
+    choice = -1;
+    foreach (outs[i])
+      if (outs[i] === out_data) begin
+        if (choice >= 0)
+          fail($sformatf("bench cannot tell shadow candidates %0d and %0d apart", choice, i));
+        choice = i;
+      end
+    shadow_results.push_back(choice);
+    if (choice >= 0) begin
+      active_vector = shadow_candidates[choice];
+      return;
+    end
+
+    // No single set: list the candidates that each lane matches
+    foreach (outs[i])
+      lanes_of.push_back(0);
+    text = "";
+    for (int lane = 0; lane < LANES; lane++) begin
+      hits = 0;
+      text = {text, $sformatf(" lane %0d:", lane)};
+      foreach (outs[i])
+        if (outs[i][40*lane +: 40] === out_data[40*lane +: 40]) begin
+          hits++;
+          lanes_of[i]++;
+          text = {text, $sformatf(" %0d", i)};
+        end
+      if (hits == 0)
+        text = {text, " none"};
+    end
+    fail($sformatf("lanes hold different shadow sets;%s", text));
+    best = 0;
+    foreach (lanes_of[i])
+      if (lanes_of[i] > lanes_of[best])
+        best = i;
+    active_vector = shadow_candidates[best];
   endfunction
 
   function automatic void check_output(longint edge_n);
@@ -506,6 +561,7 @@ module nlpc_tb;
                          head.due - LATENCY, head.cand_index[0], head.cand_index[1]));
         end
       end
+      SHADOW_PROBE: resolve_shadow(head.data);
       default: ;
     endcase
 
@@ -584,7 +640,7 @@ module nlpc_tb;
       word_t word;
       word.due        = edge_n + LATENCY;
       word.data       = in_data;
-      word.kind       = in_swap ? drive_kind : SWAP_NONE;
+      word.kind       = (in_swap || drive_kind == SHADOW_PROBE) ? drive_kind : SWAP_NONE;
       word.cand       = drive_cand;
       word.cand_index = drive_index;
       word.has_file   = drive_has_file;
@@ -2001,6 +2057,153 @@ module nlpc_tb;
   endtask
 
   // ==========================================================================
+  // Test: core reset during a load, shadow set read in test mode
+  // ==========================================================================
+
+  localparam int SET_BITS   = 4 + 6 * NUM_PAIRS;
+  localparam int COEF_BEATS = (SET_BITS + 31) / 32;
+
+  // Beat b from set_b where bit b of taken is set, else from set_a
+  function automatic logic [255:0] mixed_set(logic [255:0] set_a, logic [255:0] set_b, int taken);
+    logic [255:0] vector;
+    vector = set_a;
+    for (int b = 0; b < COEF_BEATS; b++)
+      if (taken[b])
+        vector[32*b +: 32] = set_b[32*b +: 32];
+    return vector;
+  endfunction
+
+  // A word whose results differ under every pair of shadow candidates
+  function automatic bit find_probe(output logic [255:0] word);
+    logic [639:0] outs [$];
+    bit           apart;
+    for (int tries = 0; tries < 64; tries++) begin
+      word = random_word();
+      outs.delete();
+      foreach (shadow_candidates[i])
+        outs.push_back(model_word(word, shadow_candidates[i], 1'b0));
+      apart = 1'b1;
+      foreach (outs[i])
+        for (int j = 0; j < i; j++)
+          if (outs[i] === outs[j])
+            apart = 1'b0;
+      if (apart)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic send_probe(logic [255:0] data);
+    align_clk();
+    in_valid   = 1'b1;
+    in_data    = data;
+    in_swap    = 1'b0;
+    drive_kind = SHADOW_PROBE;
+    clk_tick();
+    in_valid   = 1'b0;
+    drive_kind = SWAP_NONE;
+    in_swap    = $urandom_range(0, 1) == 1;
+    in_data    = random_word();
+  endtask
+
+  task automatic test_load_cut();
+    logic [255:0] set_a;
+    logic [255:0] set_b;
+    logic [255:0] vector;
+    logic [255:0] probe;
+    logic [31:0]  rdata;
+    bit           error;
+    bit           found;
+    int           taken;
+    int           last_taken;
+    int           counts_seen;
+    int           tries;
+
+    reset_all();
+
+    // Old and new sets whose every mix of beats gives its own results
+    tries = 0;
+    do begin
+      set_a = random_set($urandom_range(3, 5), 0);
+      set_b = random_set($urandom_range(3, 5), 0);
+      shadow_candidates.delete();
+      for (int mix = 0; mix < (1 << COEF_BEATS); mix++)
+        shadow_candidates.push_back(mixed_set(set_a, set_b, mix));
+      found = find_probe(probe);
+      tries++;
+    end while (!found && tries < 8);
+    check(found, "no pair of sets whose beat mixes can be told apart");
+    write_set(70, set_a);
+    write_set(71, set_b);
+
+    // rst_n falls at each clk cycle of a load of set 71 over a full set 70.
+    // One clk edge in test mode then copies every tile's shadow set to its
+    // active set, and the results show which beats of set 71 had arrived.
+    last_taken  = 0;
+    counts_seen = 0;
+    for (int offset = 0; offset < 24; offset++) begin
+      load_set(70, vector);
+      shadow_results.delete();
+
+      // Address phase on an even hclk edge, as in the conflict run
+      align_hclk();
+      if (hclk_edges % 2 != 0)
+        hclk_tick();
+      fork
+        ahb_transfer(1'b1, ADDR_LOAD, 32'd71, rdata, error);
+        begin
+          @(ahb_addr_start);
+          @(posedge clk);
+          clk_tick(offset);
+          core_reset_pulse();
+        end
+      join
+      clk_tick(8);
+      hclk_tick(4);
+      ahb_expect(ADDR_STATUS, 32'h0, "STATUS after a core reset during a load");
+
+      align_clk();
+      test_mode = 1'b1;
+      clk_tick();
+      test_mode = 1'b0;
+      ahb_expect(ADDR_STATUS, 32'h0, "STATUS after one clk edge in test mode");
+
+      if (!find_probe(probe))
+        fail("no word tells the shadow candidates apart");
+      send_probe(probe);
+      for (int i = 0; i < 7; i++)
+        send_word(random_word());
+      drain();
+
+      taken = (shadow_results.size() == 1) ? shadow_results[0] : -1;
+      $display("load_cut: rst_n %2d clk cycles after the LOAD address phase (%s): beats of the new set in the shadow %b",
+               offset, error ? "ERROR" : "OKAY", COEF_BEATS'(taken));
+      if (taken < 0) begin
+        fail($sformatf("offset %0d: shadow set not resolved", offset));
+        continue;
+      end
+      check((last_taken & ~taken) == 0,
+            $sformatf("offset %0d: beats %b of the new set in the shadow after beats %b at the offset before",
+                      offset, COEF_BEATS'(taken), COEF_BEATS'(last_taken)));
+      last_taken = taken;
+      counts_seen |= 1 << $countones(taken);
+      if (offset == 0)
+        check(taken == 0, "rst_n at the LOAD address phase left part of the new set in the shadow");
+    end
+    check(last_taken == (1 << COEF_BEATS) - 1, "the latest rst_n still cut the load");
+    check(counts_seen == (1 << (COEF_BEATS + 1)) - 1,
+          $sformatf("cut loads left only these beat counts in the shadow: %b", counts_seen));
+
+    // A full load and a marker then work as usual
+    load_set(71, vector);
+    swap_in(71, vector);
+    for (int i = 0; i < 8; i++)
+      send_word(random_word());
+    drain();
+    expect_idle_status(1'b0, 71, "set 71 active after the cut loads");
+  endtask
+
+  // ==========================================================================
   // Test: model vectors from tests/cases
   // ==========================================================================
 
@@ -2091,7 +2294,10 @@ module nlpc_tb;
       "swap":          test_swap();
       "conflict":      test_conflict();
       "ahb":           test_ahb();
-      "core_reset":    test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        test_load_cut();
+      end
       "fabric_reset":  test_fabric_reset();
       "reset_min":     test_reset_min();
       "vectors":       test_vectors();
