@@ -8,22 +8,33 @@
 ``signoff run signoff/nlpc_top.toml --only mutants`` caught 29 of 30 mutants
 over all modules and 18 of 20 in control logic, after the conflict run was
 made to start each trial on an even ``hclk`` edge and to require exactly 7
-refused offsets (the write's own edge and swap stages 1 to 6). The
-survivors are listed in the following table. None is an RTL fault, and no
-port-level run of the bench can show them.
+refused offsets (the write's own edge and swap stages 1 to 6). Three
+mutants survived, as listed in the following table.
 
 ======================================= =========================================================
-Survivor                                Reason
+Survivor                                Outcome
 ======================================= =========================================================
-``scan_en`` stuck at 0 in a lane's      Matters only with ``scan_en`` 1 and ``test_mode`` 0, which
-clock-gate test enable                  shifts the chains; the scan shift simulation drives that
-                                        leg on the netlist
-Beat-index compare of lane 10, beat 3,  Beat 3 always overwrites its shadow bits after beats 0 to
-stuck at 1                              2, before a set can be armed, and the shadow is read only
-                                        by a copy from an armed set
-Lane 12 ``coef_strobe`` reset lost      One extra shadow write during a core reset, of the beat
-                                        that would arrive anyway; a core reset disarms the set
+``scan_en`` stuck at 0 in the top's     Open. The net is named after ``g_lane[0].u_tile.scan_en``
+``test_enable`` (the OR of ``scan_en``  but feeds every clock gate of the top. It shows only with
+and ``test_mode``)                      ``scan_en`` 1 and ``test_mode`` 0, which the specification
+                                        leaves undefined, and a run in that state would fail the
+                                        gate-level simulation of the scan netlist
+Beat-index compare of lane 10, beat 3,  Killed by the load cut in the ``core_reset`` run
+stuck at 1
+Lane 12 ``coef_strobe`` reset lost      Killed by the load cut in the ``core_reset`` run
 ======================================= =========================================================
+
+The two shadow-register mutants can't be seen in functional mode, since the
+shadow set is read only through a copy from a set armed by a full load. The
+``core_reset`` run therefore also cuts a load by ``rst_n`` at each of 24
+``clk`` offsets after the LOAD address phase, copies every tile's shadow set
+into its active set with one ``test_mode`` edge, and checks that every lane
+took the same set of beats and that the beats taken only grow with the
+offset. On the RTL the beats 0001, 0011, 0111 and 1111 appear at offsets 12
+to 15. The tool draws the same mutants from the RTL's text before and after
+the change. With the load cut in the ``core_reset`` run, the mutant run at commit
+89080b0 caught 29 of 30 over all modules and 20 of 20 in control logic,
+and coverage stood at 99.4% of lines and 97.4% of branches.
 
 2. Four-state reset check
 =========================
