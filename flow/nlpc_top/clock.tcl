@@ -448,6 +448,9 @@ foreach entry $::sram_clock_pins {
   set taps [lsort -stride 2 -index 1 -real -decreasing $taps]
 
   # Buffer beside the clock pin, in the room west of the macro
+  # New nets join the global routing only inside an incremental pass; one
+  # made outside it crashes the router at the next placement change
+  global_route -start_incremental
   set dbu [$block getDbUnitsPerMicron]
   set buffer [odb::dbInst_create $block $buffer_master "${sram_name}_clock_leaf"]
   regsub -all {[/.\[\]]} "${sram_name}_clock_leaf" _ buffer_name
@@ -459,6 +462,7 @@ foreach entry $::sram_clock_pins {
   [$buffer findITerm Y] connect $buffer_net
   $sram_pin connect $buffer_net
   set input [$buffer findITerm A]
+  global_route -end_incremental
 
   set chosen ""
   foreach {tap tap_arrival} $taps {
@@ -505,26 +509,14 @@ foreach entry $::sram_clock_pins {
 }
 
 # The balance moved the mean clock arrival, so the port budgets are read
-# again before repair
+# again for the database's constraints
 source $::env(NLPC_SDC_FILE)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
-# The platform bars every *xp* cell, the delay cells among them. Hold repair
-# may use them: one HB cell does the work of several buffers.
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-
-repair_timing_helper -max_buffer_percent $::env(NLPC_MAX_BUFFER_PERCENT)
-
-# The global router's callbacks stay on after the first route, and a
-# placement change outside an incremental pass crashes it
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-check_placement -verbose
+# Legalization and timing repair are left to the global-route stage, which
+# repairs on the same parasitics. In this session the detailed placer
+# crashes once the global router has run (signal 11 in
+# GlobalRouter::addDirtyNet), in an incremental pass or not.

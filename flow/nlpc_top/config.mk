@@ -148,9 +148,6 @@ export NLPC_CLOCK_STAGE_PS       = 25
 # Slow over fast delay of those chains, as measured on the placed top
 export NLPC_CLOCK_STAGE_RATIO    = 1.35
 
-# Hold repair on scan links between clock-gate branches needs more than the
-# stock 20% of buffers
-export NLPC_MAX_BUFFER_PERCENT   = 40
 
 # ----------------------------------------------------------------------------
 # Final report
