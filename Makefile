@@ -197,15 +197,19 @@ ci:
 
 # README pictures, reduced from the flow's full-size ones
 .PHONY: doc-images
-doc-images: tile-picture top-report
+doc-images: tile-picture top-report top-picture
 	convert build/nlpc_tile/tile_routed.png -resize 300x -colors 64 doc/images/nlpc_tile_routed.png
 	convert build/nlpc_top/placed.png -resize 600x -colors 64 doc/images/nlpc_top_placed.png
+	convert build/nlpc_top/top_routed.png -resize 800x -colors 64 doc/images/nlpc_top_routed.png
 
 # =============================================================================
 # Own checks and the full sign-off build
 # =============================================================================
 
-.PHONY: check-four-state check-scan signoff
+.PHONY: check-four-state check-scan check-ir-sum signoff
+check-ir-sum:
+	python3 scripts/ir_sum.py --top build/signoff/nlpc_top/report.json --tile build/signoff/nlpc_tile/report.json
+
 check-four-state: tile-synth top-synth
 	scripts/four_state.sh
 
@@ -220,4 +224,4 @@ signoff: tile-final tile-views
 	$(MAKE) top-final top-bumps
 	git diff --exit-code signoff/nlpc_top.power.toml
 	signoff run signoff/nlpc_top.toml --out build/signoff/nlpc_top
-	$(MAKE) check-four-state check-scan flat-timing handoff
+	$(MAKE) check-four-state check-scan check-ir-sum flat-timing handoff

@@ -1,5 +1,5 @@
 # =============================================================================
-# picture.tcl          Picture of the routed tile
+# picture.tcl          Picture of a routed level
 # =============================================================================
 
 # Run by the flow's 'make run' in the GUI, offscreen, with PICTURE_ODB and
@@ -15,7 +15,11 @@ gui::clear_selections
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
-foreach layer {M1 M2 M3 M4 M5 M6} {
+set layers {M1 M2 M3 M4 M5 M6}
+if {[info exists ::env(PICTURE_LAYERS)]} {
+  set layers $::env(PICTURE_LAYERS)
+}
+foreach layer $layers {
   gui::set_display_controls "Layers/$layer" visible true
 }
 gui::set_display_controls "Nets/*" visible true

@@ -114,8 +114,8 @@ top-final: top-route
 	  --make "$(NLPC_TOP_FLOW_MAKE) ADDITIONAL_GDS=$(NLPC_TOP_TILE_GDS)" \
 	  --stage final --stamp $(NLPC_TOP_STAMPS)/final \
 	  --previous $(NLPC_TOP_STAMPS)/route --output $(NLPC_TOP_RESULTS)/6_final.gds \
-	  --extra $(NLPC_TOP_TILE_GDS) \
-	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
+	  --extra $(NLPC_TOP_TILE_GDS)
 
 # Views for integration: both levels' GDS, LEF and netlists, the tile's
 # Liberty, the top's pin order and the flat timing reports
@@ -140,6 +140,15 @@ handoff: top-final
 	  nlpc_tile_slow.lib nlpc_tile_fast.lib; do \
 	  test -s $(NLPC_HANDOFF)/$$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
 	@echo "handoff: views in $(NLPC_HANDOFF)"
+
+# Picture of the routed top
+.PHONY: top-picture
+top-picture: top-final
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(NLPC_TOP_RESULTS)/6_final.odb \
+	  PICTURE_FILE=$(NLPC_TOP_WORK)/top_routed.png PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" \
+	  $(NLPC_TOP_FLOW_MAKE) run RUN_SCRIPT=$(NLPC_TOP_ROOT)/flow/nlpc_tile/picture.tcl \
+	  RUN_LOG_NAME_STEM=picture OR_ARGS=-gui > $(NLPC_TOP_WORK)/picture.log 2>&1
+	@test -s $(NLPC_TOP_WORK)/top_routed.png
 
 # ----------------------------------------------------------------------------
 # Reports
