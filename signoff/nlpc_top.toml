@@ -92,10 +92,42 @@ output_ns = [0.0, 2.5]
 # ----------------------------------------------------------------------------
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_slave.request", "u_bridge_core.acknowledge"]
+reason = "bridge request and acknowledge, each through a two-flop synchronizer into the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.bus_address", "u_ahb_slave.bus_write", "u_ahb_slave.bus_write_data"]
+to     = ["u_bridge_core.address", "u_bridge_core.write", "u_bridge_core.write_data"]
+reason = "bridge payload, held stable while the request is high and captured under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge_core.response_data"]
+to     = ["u_ahb_slave.hrdata"]
+reason = "read data, held stable while the acknowledge is high and captured under the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+modes  = ["func"]
+reason = "scan inputs carry no data in func mode, where scan_en holds every scan flip-flop on its functional input"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "core reset pin, asynchronous; two-flop synchronizers in clk and hclk"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "AHB-Lite: NONSEQ and SEQ transfers are served alike, so only htrans[1] is read"
 
 # ----------------------------------------------------------------------------
 # Scan
