@@ -103,17 +103,27 @@ top-route: top-grt
 	  --previous $(NLPC_TOP_STAMPS)/grt --output $(NLPC_TOP_RESULTS)/5_route.odb \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# ECO on the routed database: the input capture's clock leaves, the test
+# pins' nets, clock slew and hold, routed again where they changed. It
+# reads the route stage's filled database and replaces 5_route.odb.
+.PHONY: top-eco
+top-eco: top-route
+	$(NLPC_TOP_STAGE) --stage eco --stamp $(NLPC_TOP_STAMPS)/eco \
+	  --previous $(NLPC_TOP_STAMPS)/route --output $(NLPC_TOP_RESULTS)/5_route.odb \
+	  run RUN_SCRIPT=$(NLPC_TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  --extra $(NLPC_TOP_FLOW)/eco.tcl
+
 # Fill, final report and GDS. The tile's GDS joins the merge here alone: the
 # platform adds it to GDS_FILES, which every stage's inputs would count.
 NLPC_TOP_TILE_GDS ?= $(NLPC_TOP_ROOT)/build/nlpc_tile/results/asap7/nlpc_tile/base/6_final.gds
 
 .PHONY: top-final
-top-final: top-route
+top-final: top-eco
 	@test -s $(NLPC_TOP_TILE_GDS) || { echo "top-final: no tile GDS at $(NLPC_TOP_TILE_GDS)"; exit 1; }
 	python3 $(NLPC_TOP_ROOT)/flow/common/stage.py --root $(NLPC_TOP_ROOT) --flow-home $(FLOW_HOME) \
 	  --make "$(NLPC_TOP_FLOW_MAKE) ADDITIONAL_GDS=$(NLPC_TOP_TILE_GDS)" \
 	  --stage final --stamp $(NLPC_TOP_STAMPS)/final \
-	  --previous $(NLPC_TOP_STAMPS)/route --output $(NLPC_TOP_RESULTS)/6_final.gds \
+	  --previous $(NLPC_TOP_STAMPS)/eco --output $(NLPC_TOP_RESULTS)/6_final.gds \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
 	  --extra $(NLPC_TOP_TILE_GDS)
 
