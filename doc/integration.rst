@@ -6,8 +6,9 @@ Scilly-NLPC Integration Notes
 =================
 
 The block is delivered as one hard macro, ``nlpc_top``, with the views listed
-in the following table. Every view is rebuilt by ``make`` from this
-repository. The tile's views serve the macro's own top level and flat timing.
+in the following table. ``make handoff`` rebuilds every view from this
+repository and collects them in ``build/handoff`` with their SHA-256 sums.
+The tile's views serve the macro's own top level and flat timing.
 
 =========================== ==================================================
 View                        Contents
@@ -19,7 +20,8 @@ Netlists                    routed netlists of both levels
 SPEF                        extracted parasitics of both levels
 SDC                         ``constraints/nlpc_top.sdc``, modes ``func`` and
                             ``shift``
-Pin order                   ``doc/interface.rst``, section 1.1
+Pin order                   ``nlpc_top_pins.csv``, by edge and position, as
+                            placed; ``doc/interface.rst``, section 1.1
 Flat timing                 reports of the whole block at SS and FF
 =========================== ==================================================
 

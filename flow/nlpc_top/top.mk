@@ -105,7 +105,8 @@ top-route: top-grt
 
 # ECO on the routed database: the input capture's clock leaves, the test
 # pins' nets, clock slew and hold, routed again where they changed. It
-# reads the route stage's filled database and replaces 5_route.odb.
+# reads the route stage's filled database and replaces 5_route.odb. Not yet
+# part of top-final: its detailed routing did not converge (run record 008).
 .PHONY: top-eco
 top-eco: top-route
 	$(NLPC_TOP_STAGE) --stage eco --stamp $(NLPC_TOP_STAMPS)/eco \
@@ -118,17 +119,17 @@ top-eco: top-route
 NLPC_TOP_TILE_GDS ?= $(NLPC_TOP_ROOT)/build/nlpc_tile/results/asap7/nlpc_tile/base/6_final.gds
 
 .PHONY: top-final
-top-final: top-eco
+top-final: top-route
 	@test -s $(NLPC_TOP_TILE_GDS) || { echo "top-final: no tile GDS at $(NLPC_TOP_TILE_GDS)"; exit 1; }
 	python3 $(NLPC_TOP_ROOT)/flow/common/stage.py --root $(NLPC_TOP_ROOT) --flow-home $(FLOW_HOME) \
 	  --make "$(NLPC_TOP_FLOW_MAKE) ADDITIONAL_GDS=$(NLPC_TOP_TILE_GDS)" \
 	  --stage final --stamp $(NLPC_TOP_STAMPS)/final \
-	  --previous $(NLPC_TOP_STAMPS)/eco --output $(NLPC_TOP_RESULTS)/6_final.gds \
+	  --previous $(NLPC_TOP_STAMPS)/route --output $(NLPC_TOP_RESULTS)/6_final.gds \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
 	  --extra $(NLPC_TOP_TILE_GDS)
 
-# Views for integration: both levels' GDS, LEF and netlists, the tile's
-# Liberty, the top's pin order and the flat timing reports
+# Views for integration: both levels' GDS, LEF, netlists and parasitics,
+# the tile's Liberty, the top's pin order and the flat timing reports
 NLPC_HANDOFF      = $(NLPC_TOP_ROOT)/build/handoff
 NLPC_TILE_RESULTS = $(NLPC_TOP_ROOT)/build/nlpc_tile/results/asap7/nlpc_tile/base
 
@@ -139,6 +140,8 @@ handoff: top-final
 	  RUN_LOG_NAME_STEM=7_handoff > $(NLPC_TOP_WORK)/handoff.log 2>&1 || { tail -20 $(NLPC_TOP_WORK)/handoff.log; exit 1; }
 	cp $(NLPC_TOP_RESULTS)/6_final.gds $(NLPC_HANDOFF)/nlpc_top.gds
 	cp $(NLPC_TOP_RESULTS)/6_final.v $(NLPC_HANDOFF)/nlpc_top.v
+	cp $(NLPC_TOP_RESULTS)/6_final.spef $(NLPC_HANDOFF)/nlpc_top.spef
+	cp $(NLPC_TILE_RESULTS)/6_final.spef $(NLPC_HANDOFF)/nlpc_tile.spef
 	cp $(NLPC_TILE_RESULTS)/6_final.gds $(NLPC_HANDOFF)/nlpc_tile.gds
 	cp $(NLPC_TILE_RESULTS)/6_final.v $(NLPC_HANDOFF)/nlpc_tile.v
 	cp $(NLPC_TOP_TILE_ABSTRACT)/nlpc_tile.lef $(NLPC_TOP_TILE_ABSTRACT)/nlpc_tile_slow.lib \
@@ -146,7 +149,8 @@ handoff: top-final
 	@if [ -d $(NLPC_TOP_ROOT)/build/flat ]; then cp -r $(NLPC_TOP_ROOT)/build/flat $(NLPC_HANDOFF)/flat_timing; \
 	  else echo "handoff: no flat timing reports in build/flat"; exit 1; fi
 	cd $(NLPC_HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	@for file in nlpc_top.gds nlpc_top.lef nlpc_top.v nlpc_top_pins.csv nlpc_tile.gds nlpc_tile.lef nlpc_tile.v \
+	@for file in nlpc_top.gds nlpc_top.lef nlpc_top.v nlpc_top.spef nlpc_top_pins.csv \
+	  nlpc_tile.gds nlpc_tile.lef nlpc_tile.v nlpc_tile.spef \
 	  nlpc_tile_slow.lib nlpc_tile_fast.lib; do \
 	  test -s $(NLPC_HANDOFF)/$$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
 	@echo "handoff: views in $(NLPC_HANDOFF)"
