@@ -20,6 +20,11 @@ interface document (*Scilly-NLPC Interface*). This document specifies the
 function, the pipeline, the coefficient sets, resets, clocks, test and the
 floorplan.
 
+The RTL is frozen at commit 4e06a93, the last change to ``rtl/``. The first
+routed sign-off runs of both levels called for no RTL change. A later
+change needs a reason from a report, a review finding or a failing test,
+named in its commit.
+
 2. Function
 ===========
 
@@ -97,8 +102,8 @@ occur from scale 3 on.
 The pair table is ranked. ``NUM_PAIRS`` (package ``nlpc_pkg``) takes the first
 entries, and may be set from 14 to 28 without a change of throughput. The
 first 13 entries read every window offset from -8 to +8 (as m, n or m+n), so
-no part of the window is unused at any permitted size. Every entry has |m|,
-|n| and |m+n| at most 8. ``NUM_PAIRS`` is 17 (section 8).
+no part of the window is unused at any permitted size. Every entry has
+``|m|``, ``|n|`` and ``|m+n|`` at most 8. ``NUM_PAIRS`` is 17 (section 8).
 
 ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
 Rank 1    2    3    4    5    6    7    8    9    10   11   12   13   14
@@ -224,15 +229,15 @@ The two resets and their effects are given in the following table. Flip-flops
 behind a reset use it as a synchronous reset, because no ASAP7 scan flip-flop
 has an asynchronous reset. Only control state is reset.
 
-========== ================================================ =========================== =======================================
-Reset      Clears                                           Minimum length              Release lag
-========== ================================================ =========================== =======================================
-``rst_n``  valid and swap flags, loader, register file,     8 ``clk`` periods and       framer words at the first 3 ``clk``
-           flags and counters, active set (zero, scale 0),  4 ``hclk`` periods, both    edges after release are ignored, the
-           armed state, core side of the bridge             clocks running (10 ns)      4th is taken (5th with metastability)
-``hresetn`` fabric side of the bridge: AHB response,        16 ``hclk`` periods with    none: an address phase at the first
-           transfer state, request                          ``clk`` running (40 ns)     ``hclk`` edge after release is taken
-========== ================================================ =========================== =======================================
+=========== ================================================ =========================== =======================================
+Reset       Clears                                           Minimum length              Release lag
+=========== ================================================ =========================== =======================================
+``rst_n``   valid and swap flags, loader, register file,     8 ``clk`` periods and       framer words at the first 3 ``clk``
+            flags and counters, active set (zero, scale 0),  4 ``hclk`` periods, both    edges after release are ignored, the
+            armed state, core side of the bridge             clocks running (10 ns)      4th is taken (5th with metastability)
+``hresetn`` fabric side of the bridge: AHB response,         16 ``hclk`` periods with    none: an address phase at the first
+            transfer state, request                          ``clk`` running (40 ns)     ``hclk`` edge after release is taken
+=========== ================================================ =========================== =======================================
 
 ``rst_n`` is asynchronous. It passes a two-flop synchronizer in the ``clk``
 domain and is then registered once more beside each tile and once for the

@@ -74,6 +74,26 @@ after the stage named. Cells are logic cells (no taps or fill).
      - n/a
      - 12,550 placed
      - 142,900 (die)
+   * - 008
+     - ``nlpc_top``
+     - tree, balanced on global-route parasitics
+     - +18.4 (flow)
+     - 0
+     - +19.6 (flow, 20 ps margin)
+     - 0
+     - n/a
+     - 19,953 placed
+     - 142,899 (die)
+   * - 008
+     - ``nlpc_top``
+     - routed, sign-off before ECO
+     - +39.3
+     - 0
+     - -49.5 (SS), -34.1 (FF)
+     - 0
+     - 0 (router)
+     - 19,953
+     - 142,899 (die)
 
 2. Records
 ==========
@@ -89,3 +109,6 @@ after the stage named. Cells are logic cells (no taps or fill).
   first clock tree, which did not converge.
 * ``007-own-checks.rst``: mutant survivors, the four-state reset check and
   the scan shift simulation.
+* ``008-top-tree-balance.rst``: the top's tree balanced on one target and
+  on global-route parasitics, the routed top's sign-off, the ECO attempt
+  and the flat timing.

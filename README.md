@@ -8,54 +8,57 @@ an ASAP7 hard macro from 16 copies of a hardened lane tile (`nlpc_tile`)
 inside a top level (`nlpc_top`) that holds the window network, an AHB-Lite
 slave with its clock crossing, the coefficient SRAM and its loader.
 
-![Placed nlpc_top](doc/images/nlpc_top_placed.png)
+![Routed nlpc_top](doc/images/nlpc_top_routed.png)
 
-*The top level placed on the tile's views: 534.6 x 267.3 um, lanes 0 to 15 in
-two rows of eight, the SRAM at the east edge (`make doc-images`). The routed
-tile is in `doc/images/nlpc_tile_routed.png`.*
+*The routed top level: 534.6 x 267.3 um, lanes 0 to 15 in two rows of eight,
+the SRAM at the east edge, M1 to M7 shown (`make doc-images`). The placed
+top is in `doc/images/nlpc_top_placed.png` and the routed tile in
+`doc/images/nlpc_tile_routed.png`.*
 
 ## Status
 
-The tile is signed off; the top level and the block as a whole are **not
-signed off**. The tile is routed and gives SIGNOFF PASS (commit 8bb5a8c, run
-record 005). The top level is placed against the tile's views; its clock
-tree, routing and full sign-off run, the flat timing of the whole block and
-the hand-off views are open. Figures below name the run that made them.
+The tile is signed off. The top level is routed to GDS but **not signed
+off**, so the block as a whole is not signed off. The RTL is frozen at
+4e06a93. Figures come from commit 41902bb and the runs named; the tile's
+SIGNOFF PASS was repeated at that commit.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | 16 symbols per cycle | 16 | bench, workload run (`signoff --only bench`, 4e06a93) |
-| Latency | constant, at most 12 cycles | 9 | bench, workload run (4e06a93) |
+| Throughput | 16 symbols per cycle | 16 | bench, workload run |
+| Latency | constant, at most 12 cycles | 9 | bench, workload run |
 | Pair count | 14 to 28, nearest 413,000 cells | 17 | run record 001 |
-| Tile cells | about 25,000 | 25,144 routed | run record 004 |
-| Total placed cells | about 413,000 | 414,854 (16 x 25,144 routed tile cells + 12,550 placed top cells) | run records 004, 006 |
+| Tile cells | about 25,000 | 24,951 synthesized, 25,144 routed | run record 004 |
+| Top cells | about 13,000 | 19,953 placed, with 5,472 hold buffers and 638 clock balance buffers | run record 008 |
+| Total cells | about 413,000 | 422,257 (16 x 25,144 + 19,953) | run records 004, 008 |
 | Tile utilization | 58% | 58.1% placed, 60.1% final | run record 004 |
-| Tile setup at SS | met | +24.6 ps | tile sign-off, run record 005 |
-| Tile hold at SS and FF | met | +25.8 ps, +4.4 ps | tile sign-off, run record 005 |
-| Tile SLVT share | at most 25% | 0.2% | run record 004 |
-| Tile IR drop | 0.5% share | 0.34% | tile sign-off, run record 005 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | run record 005 |
-| Die aspect | 2:1 | 2.0000 (534.6 x 267.3 um, placed) | run record 006 |
-| Top setup at SS, placed | WNS no worse than -50 ps | +36.2 ps | run record 006 |
-| Top after clock tree | met | -73.3 ps setup, -55.6 ps hold (FF) | run record 006 |
-| Top sign-off | SIGNOFF PASS | open | not run |
-| Flat timing, SS and FF | met | open | not run |
-| IR drop, top plus tile | 3% per rail | open | not run |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +24.6 ps SS, hold +4.4 ps FF, IR 0.34%) | run record 005, repeated at 41902bb |
+| Die aspect | 2:1 | 2.0000 (534.6 x 267.3 um) | top sign-off, goals |
+| Top setup at SS | met | +39.3 ps | top sign-off, run record 008 |
+| Top hold at SS and FF | met | -49.5 ps, -34.1 ps (input capture to window registers) | top sign-off, run record 008 |
+| Top port skew | at most 50 ps | 130.5 ps at SS | top sign-off, run record 008 |
+| Top routing, LVS, crossings, equivalence | pass | pass | top sign-off |
+| Top IR drop | 2.5% per rail | VDD 1.168%, VSS 3.863% | top sign-off, run record 008 |
+| IR drop, top plus tile | 3% per rail | VDD 1.505%, VSS 4.192% | `make check-ir-sum` |
+| Flat timing, SS and FF | met | setup +43.5 ps, hold -49.5 / -34.1 ps | `make flat-timing`, run record 008 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL (items in `signoff/pending`) | run record 008 |
 
 ## Open items
 
-- Top level: the clock tree does not converge yet (port registers are about
-  190 ps apart from the mean arrival after the lane balance), then routing,
-  GDS and the full sign-off run.
-- Flat timing of the whole block at both corners and in both modes
-  (`scripts/flat_timing.tcl`, not yet run on routed data).
-- Hand-off views of the top (LEF, GDS, netlist, SPEF) and its IR drop.
-- The scan shift simulation (all 19 chains) and the four-state reset
-  simulation pass on the clock-tree and synthesized netlists (run record
-  007); they are to be repeated on routed netlists.
-- Three mutants survive that no port-level run can show (run record 007).
+- Top hold (-49.5 ps at SS), port skew (130.5 ps) and clock-pin slew: the
+  input capture's clock leaves are early in extraction. The ECO stage
+  (`make top-eco`) that delays them, sizes up slow clock drivers and buffers
+  the test pins stopped in detailed routing, which re-routed every net
+  (run record 008). It is not part of `top-final` until that is mended.
+- `scan_en` and `test_mode` have no buffer tree at the top (slew on 4,474
+  pins), because the flow holds them by case analysis; the ECO frees them.
+- VSS IR drop of the top at the west end of the south strip (3.863%).
+- The top has more cells than planned (19,953 against 13,000), mostly
+  hold buffers on the input ports and clock balance buffers.
+- One mutant survives: `scan_en` stuck at 0 in the top's test enable, which
+  shows only in a state the specification leaves undefined (run record
+  007).
 - The locked limits give planned cell counts of 50,000 (tile) and 26,000
-  (top), twice the specification's 25,000 and 13,000; this is listed in
+  (top), twice the specification's 25,000 and 13,000. This is listed in
   `signoff/pending`.
 
 ## Repository
@@ -85,8 +88,12 @@ ImageMagick and Python 3.
 ## Build and test
 
 `make tile-final tile-views` builds the tile to GDS and writes its views,
-`make top-place` places the top. Stages run again only when the content of
-their inputs changes. `build/` may be a link to a cache folder.
+`make top-final` builds the top to GDS, and `make handoff` collects the
+hand-off views in `build/handoff`. `make signoff` rebuilds every level from
+a clean checkout and runs the sign-off command and the project's own checks
+(flat timing, IR sum, four-state reset, scan shift). Stages run again only
+when the content of their inputs changes. `build/` may be a link to a cache
+folder.
 
 The test command, which CI runs (about 12 minutes on this machine):
 
