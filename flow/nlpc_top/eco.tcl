@@ -150,7 +150,9 @@ repair_timing -hold -hold_margin $::env(NLPC_ECO_HOLD_MARGIN_PS) -setup_margin 0
 # Only new and resized cells move; the wires of every net on a cell that
 # moved or changed are routed again
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
   }
 }
