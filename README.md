@@ -52,6 +52,11 @@ SIGNOFF PASS was repeated at that commit.
 - `scan_en` and `test_mode` have no buffer tree at the top (slew on 4,474
   pins), because the flow holds them by case analysis; the ECO frees them.
 - VSS IR drop of the top at the west end of the south strip (3.863%).
+- The scan shift simulation (all 19 chains) and the four-state reset
+  simulation ran on the clock-tree and synthesized netlists (run record
+  007), not yet on the routed ones. SLVT share, measured on the routed
+  databases with `scripts/slvt_share.py`, is 0.0% at the top and 0.2% in
+  the tile.
 - The top has more cells than planned (19,953 against 13,000), mostly
   hold buffers on the input ports and clock balance buffers.
 - One mutant survives: `scan_en` stuck at 0 in the top's test enable, which
