@@ -146,15 +146,17 @@ stage again, and ``top-eco`` is kept apart until its routing is mended
 5. Sign-off of the routed top
 =============================
 
-The sign-off figures of the routed top before the ECO are in the table of
-section 3. In addition, the IR drop and the flat timing were measured as
-follows.
+The full sign-off run of the routed top (commit 5c1b6e9, 229.5 mW of which
+209.0 mW in the tiles and the SRAM) ends in SIGNOFF FAIL: 25 checks pass,
+and slack (hold), clocks, electrical, ir and record fail. Its timing
+figures equal those of section 3. The IR drop and the flat timing were
+measured as follows.
 
 ==================================== ========================================
 Check                                Result
 ==================================== ========================================
-IR drop, top, VDD / VSS              1.168% / 3.863% (at most 2.5%)
-IR drop, top plus tile (own script)  1.505% / 4.192% (at most 3%)
+IR drop, top, VDD / VSS              1.313% / 3.989% (at most 2.5%)
+IR drop, top plus tile (own script)  1.650% / 4.318% (at most 3%)
 Flat timing, setup at SS             +43.5 ps
 Flat timing, hold at SS / FF         -49.5 / -34.1 ps, the top's own misses
 Tile boundary, worst hold at FF      +1.2 ps (``win_swap`` to ``swap[3]``)

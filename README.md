@@ -19,8 +19,9 @@ top is in `doc/images/nlpc_top_placed.png` and the routed tile in
 
 The tile is signed off. The top level is routed to GDS but **not signed
 off**, so the block as a whole is not signed off. The RTL is frozen at
-4e06a93. Figures come from commit 41902bb and the runs named; the tile's
-SIGNOFF PASS was repeated at that commit.
+4e06a93. Figures come from commit 5c1b6e9 (layout of commit 0355103, which
+later commits leave unchanged) and the runs named; the tile's SIGNOFF PASS
+was repeated there.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -29,18 +30,18 @@ SIGNOFF PASS was repeated at that commit.
 | Pair count | 14 to 28, nearest 413,000 cells | 17 | run record 001 |
 | Tile cells | about 25,000 | 24,951 synthesized, 25,144 routed | run record 004 |
 | Top cells | about 13,000 | 19,953 placed, with 5,472 hold buffers and 638 clock balance buffers | run record 008 |
-| Total cells | about 413,000 | 422,257 (16 x 25,144 + 19,953) | run records 004, 008 |
+| Total cells | about 413,000 | 422,257 placed (16 x 25,144 + 19,953); 382,992 logic cells by the sign-off count | run records 004, 008 |
 | Tile utilization | 58% | 58.1% placed, 60.1% final | run record 004 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +24.6 ps SS, hold +4.4 ps FF, IR 0.34%) | run record 005, repeated at 41902bb |
 | Die aspect | 2:1 | 2.0000 (534.6 x 267.3 um) | top sign-off, goals |
 | Top setup at SS | met | +39.3 ps | top sign-off, run record 008 |
 | Top hold at SS and FF | met | -49.5 ps, -34.1 ps (input capture to window registers) | top sign-off, run record 008 |
 | Top port skew | at most 50 ps | 130.5 ps at SS | top sign-off, run record 008 |
-| Top routing, LVS, crossings, equivalence | pass | pass | top sign-off |
-| Top IR drop | 2.5% per rail | VDD 1.168%, VSS 3.863% | top sign-off, run record 008 |
-| IR drop, top plus tile | 3% per rail | VDD 1.505%, VSS 4.192% | `make check-ir-sum` |
+| Top DRC, LVS, routing, crossings, equivalence, gate simulation | pass | pass (0 DRC, 0 router violations) | top sign-off |
+| Top IR drop | 2.5% per rail | VDD 1.313%, VSS 3.989% | top sign-off |
+| IR drop, top plus tile | 3% per rail | VDD 1.650%, VSS 4.318% | `make check-ir-sum` |
 | Flat timing, SS and FF | met | setup +43.5 ps, hold -49.5 / -34.1 ps | `make flat-timing`, run record 008 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL (items in `signoff/pending`) | run record 008 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack (hold), clocks, electrical, ir, record; 25 checks pass | full run at 5c1b6e9, run record 008 |
 
 ## Open items
 
@@ -51,7 +52,7 @@ SIGNOFF PASS was repeated at that commit.
   (run record 008). It is not part of `top-final` until that is mended.
 - `scan_en` and `test_mode` have no buffer tree at the top (slew on 4,474
   pins), because the flow holds them by case analysis; the ECO frees them.
-- VSS IR drop of the top at the west end of the south strip (3.863%).
+- VSS IR drop of the top at the west end of the south strip (3.989%).
 - The scan shift simulation (all 19 chains) and the four-state reset
   simulation ran on the clock-tree and synthesized netlists (run record
   007), not yet on the routed ones. SLVT share, measured on the routed
@@ -100,7 +101,8 @@ a clean checkout and runs the sign-off command and the project's own checks
 when the content of their inputs changes. `build/` may be a link to a cache
 folder.
 
-The test command, which CI runs (about 12 minutes on this machine):
+The test command, which CI runs (12 minutes 45 seconds on a fresh clone of
+8b97b04 with an empty HOME):
 
 ```
 make ci
