@@ -6,7 +6,9 @@
 # usage: scripts/four_state.sh [--cut-reset] [OUT]
 #
 # --cut-reset ties the AHB slave's hresetn pin high in a copy of the top
-# netlist, so that the check can be seen to fail.
+# netlist, so that the check can be seen to fail. TILE_NETLIST and
+# TOP_NETLIST name other netlists than the synthesized ones, such as the
+# routed 6_final.v of each level.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -28,13 +30,13 @@ fail() {
 # Netlists and models
 # ----------------------------------------------------------------------------
 
-tile_netlist=build/nlpc_tile/results/asap7/nlpc_tile/base/1_2_yosys.v
-top_netlist=build/nlpc_top/results/asap7/nlpc_top/base/1_2_yosys.v
+tile_netlist=${TILE_NETLIST:-build/nlpc_tile/results/asap7/nlpc_tile/base/1_2_yosys.v}
+top_netlist=${TOP_NETLIST:-build/nlpc_top/results/asap7/nlpc_top/base/1_2_yosys.v}
 for file in "$tile_netlist" "$top_netlist"; do
   [ -f "$file" ] || fail "missing $file"
 done
-grep -q '^module nlpc_tile(' "$tile_netlist" || fail "no module nlpc_tile in $tile_netlist"
-grep -q '^module nlpc_top(' "$top_netlist" || fail "no module nlpc_top in $top_netlist"
+grep -q '^module nlpc_tile *(' "$tile_netlist" || fail "no module nlpc_tile in $tile_netlist"
+grep -q '^module nlpc_top *(' "$top_netlist" || fail "no module nlpc_top in $top_netlist"
 grep -q '^module nlpc_tile\b' "$top_netlist" && fail "the top netlist defines nlpc_tile itself"
 [ "$(grep -c '^ *nlpc_tile ' "$top_netlist")" = 16 ] || fail "the top netlist does not hold 16 tiles"
 

@@ -31,6 +31,8 @@ OWN_STAGES = {
     "TILE_HEIGHT": "floorplan",
     "CORE_INSET": "floorplan",
     "NLPC_SDC_FILE": "cts",
+    "NLPC_TEST_PINS_FREE": "floorplan",
+    "NLPC_PDN_HALO": "floorplan",
 }
 # The top's clock-tree settings
 OWN_STAGES.update({name: "cts" for name in (
@@ -39,8 +41,11 @@ OWN_STAGES.update({name: "cts" for name in (
     "NLPC_SIGNAL_LAYERS", "NLPC_CLOCK_LAYERS", "NLPC_LAYER_ADJUSTMENT",
     "NLPC_BALANCED_CLOCK", "NLPC_LANE_SKEW_PS", "NLPC_CLOCK_DELAY_BUFFER",
     "NLPC_CLOCK_TRUNK_BUFFER", "NLPC_CLOCK_STAGE_PS", "NLPC_CLOCK_STAGE_RATIO",
-    "NLPC_MAX_BUFFER_PERCENT", "NLPC_GATE_GAP_UM")})
-OWN_STAGES.update({"NLPC_ECO_CLOCK_SLEW_PS": "eco", "NLPC_ECO_HOLD_MARGIN_PS": "eco"})
+    "NLPC_MAX_BUFFER_PERCENT", "NLPC_GATE_GAP_UM", "NLPC_GATE_SPAN_UM")})
+OWN_STAGES.update({name: "eco" for name in (
+    "NLPC_ECO_CLOCK_SLEW_PS", "NLPC_ECO_CLOCK_DRIVER", "NLPC_ECO_CLOCK_GROUP_BUFFER",
+    "NLPC_ECO_CLOCK_GROUP_SPAN_UM",
+    "NLPC_ECO_SKEW_TOLERANCE_PS", "NLPC_ECO_HOLD_MARGIN_PS")})
 
 SOURCED = re.compile(r"flow/common/[\w.]+")
 

@@ -48,8 +48,35 @@ if {![llength $::sram_clock_pins]} {
 # where the registers leave a gap of more than NLPC_GATE_GAP_UM, first
 # across and then along the channels. Each copy shares the gate's clock,
 # enable and test enable, and is placed at its cluster's centre.
+#
+# A cluster longer than NLPC_GATE_SPAN_UM is cut into equal shares along
+# its long side: the input capture's 256 registers run 300 um along the
+# south strip, and under one gate the tree builder gave them leaves up to
+# 170 um long, whose delay global routing overstated by up to 130 ps
+# against extraction (run record 008).
 set dbu [$block getDbUnitsPerMicron]
 set gap [expr {round($::env(NLPC_GATE_GAP_UM) * $dbu)}]
+set span_limit [expr {round($::env(NLPC_GATE_SPAN_UM) * $dbu)}]
+
+proc split_by_span {items limit} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set length [expr {max($width, $height)}]
+  if {$length <= $limit} {
+    return [list $items]
+  }
+  set index  [expr {$width >= $height ? 1 : 2}]
+  set shares [expr {int(ceil(double($length) / $limit))}]
+  set sorted [lsort -integer -index $index $items]
+  set size   [expr {int(ceil(double([llength $sorted]) / $shares))}]
+  set pieces {}
+  for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+    lappend pieces [lrange $sorted $first [expr {$first + $size - 1}]]
+  }
+  return $pieces
+}
 
 proc split_by_gap {items index gap} {
   set clusters {}
@@ -89,7 +116,9 @@ foreach gate [$block getInsts] {
   }
   set clusters {}
   foreach column [split_by_gap $sinks 1 $gap] {
-    lappend clusters {*}[split_by_gap $column 2 $gap]
+    foreach part [split_by_gap $column 2 $gap] {
+      lappend clusters {*}[split_by_span $part $span_limit]
+    }
   }
   if {[llength $clusters] < 2} {
     continue

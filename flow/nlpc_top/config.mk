@@ -25,6 +25,12 @@ export SDC_FILE       = $(NLPC_ROOT)/constraints/nlpc_top.sdc
 export NLPC_SDC_FILE  = $(SDC_FILE)
 export SIGNOFF_MODE  ?= func
 
+# The flow times scan_en and test_mode as slow inputs on clk rather than
+# holding them by case analysis, so that repair_design buffers their nets
+# (under case analysis it leaves them alone) and hold repair sees the shift
+# paths. Sign-off and the project's checks hold them per mode.
+export NLPC_TEST_PINS_FREE ?= 1
+
 # Tile views, as top.mk prepares them
 NLPC_TILE_LEF        ?= $(NLPC_ROOT)/build/nlpc_top/views/nlpc_tile.lef
 NLPC_TILE_SLOW_LIB   ?= $(NLPC_ROOT)/build/nlpc_top/views/nlpc_tile_slow.lib
@@ -82,6 +88,12 @@ export NLPC_LANE_REGION_TYPE    = INCLUSIVE
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
+# The top grid's straps stop this far from a tile or the SRAM. Under the
+# rows' halo, the M5 straps ended below the last row's outer rail, which
+# then drew its ground from the next column channel, up to 56 um away
+# (3.99% VSS drop at the west end of the south strip, run record 008).
+export NLPC_PDN_HALO = 0.54
+
 # Flops become scan flops before placement; the chains are stitched by
 # location once the cells are placed
 export POST_FLOORPLAN_TCL    = $(NLPC_FLOW)/scan_swap.tcl
@@ -112,6 +124,7 @@ export NLPC_TILE_INSERTION_PS      ?= 290
 export NLPC_TILE_INSERTION_FAST_PS ?= 160
 export PRE_CTS_TCL            = $(NLPC_FLOW)/clock_pre.tcl
 export NLPC_GATE_GAP_UM       = 20
+export NLPC_GATE_SPAN_UM      = 60
 export POST_CTS_TCL           = $(NLPC_FLOW)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 20
@@ -153,8 +166,18 @@ export NLPC_CLOCK_STAGE_RATIO    = 1.35
 # ECO
 # ----------------------------------------------------------------------------
 
-export NLPC_ECO_CLOCK_SLEW_PS   = 80
-export NLPC_ECO_HOLD_MARGIN_PS  = 10
+# On the extracted routed database (flow/nlpc_top/eco.tcl). The clock-pin
+# slew limit is the specification's at the typical corner; the ECO holds it
+# at the slow corner, where slews are larger. A leaf over it gets the
+# largest clock driver if its registers lie within the group span, else a
+# group buffer beside each cluster of its registers. A port-path leaf more
+# than the tolerance ahead of the mean arrival gets a delay chain.
+export NLPC_ECO_CLOCK_SLEW_PS       = 60
+export NLPC_ECO_CLOCK_DRIVER        = BUFx16f_ASAP7_75t_L
+export NLPC_ECO_CLOCK_GROUP_BUFFER  = BUFx8_ASAP7_75t_L
+export NLPC_ECO_CLOCK_GROUP_SPAN_UM = 25
+export NLPC_ECO_SKEW_TOLERANCE_PS   = 15
+export NLPC_ECO_HOLD_MARGIN_PS      = 10
 
 # ----------------------------------------------------------------------------
 # Final report

@@ -1,34 +1,47 @@
 # ============================================================================
-# eco.tcl              Routed top: clock, test-pin and hold repairs
+# eco.tcl              Routed top: clock slew, port skew and hold by ECO
 # ============================================================================
+
+# Reads the route stage's filled database, extracts it as the final stage
+# does, and on those parasitics:
+#   1. gives leaves whose register clock pins exceed NLPC_ECO_CLOCK_SLEW_PS
+#      at the slow corner the largest clock driver where their registers lie
+#      within NLPC_ECO_CLOCK_GROUP_SPAN_UM, else a buffer beside each group
+#      of their registers;
+#   2. delays each leaf that clocks registers on port paths and runs more
+#      than NLPC_ECO_SKEW_TOLERANCE_PS ahead of the mean clock arrival;
+#   3. repairs slew, capacitance and hold (margin NLPC_ECO_HOLD_MARGIN_PS).
+# Only new and resized cells move; then the block is routed again from
+# global routing on. Writes 5_route.odb, extracted again for a report of
+# what the ECO left.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set db    [ord::get_db]
 
-# Routed parasitics, extracted as the final stage extracts them
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_eco_before.spef
-read_spef $::env(RESULTS_DIR)/5_eco_before.spef
+set_global_routing_layer_adjustment $::env(NLPC_SIGNAL_LAYERS) $::env(NLPC_LAYER_ADJUSTMENT)
+set_routing_layers -signal $::env(NLPC_SIGNAL_LAYERS) -clock $::env(NLPC_CLOCK_LAYERS)
+
+proc eco_extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
+
+eco_extract 5_4_eco_before
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
-# The flow's constraints hold scan_en and test_mode by case analysis, under
-# which repair_design leaves their nets unbuffered (4,474 pins over the
-# slew limit at sign-off): the ECO frees them
-unset_case_analysis [get_ports {scan_en test_mode}]
+# The flow's constraints leave scan_en and test_mode free (NLPC_TEST_PINS_FREE);
+# a database from constraints that held them is freed here as well.
+catch {unset_case_analysis [get_ports {scan_en test_mode}]}
 source /opt/signoff/sdc.tcl
-
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-remove_fillers
-global_route -start_incremental
 
 proc arrival_at {pin corner} {
   set sum 0.0
@@ -39,33 +52,312 @@ proc arrival_at {pin corner} {
   return [expr {$sum / 2}]
 }
 
+# Clock pin slew in ps, the larger edge at the worse corner
+proc clock_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+# Registers split where they leave a gap of more than GAP, first along x
+# and then along y, as clock_pre.tcl splits clock gates
+proc split_by_gap {items index gap} {
+  set clusters {}
+  set current {}
+  set last ""
+  foreach item [lsort -integer -index $index $items] {
+    set value [lindex $item $index]
+    if {$last ne "" && $value - $last > $gap} {
+      lappend clusters $current
+      set current {}
+    }
+    lappend current $item
+    set last $value
+  }
+  if {[llength $current]} {
+    lappend clusters $current
+  }
+  return $clusters
+}
+proc split_by_span {items limit} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set length [expr {max($width, $height)}]
+  if {$length <= $limit} {
+    return [list $items]
+  }
+  set index  [expr {$width >= $height ? 1 : 2}]
+  set shares [expr {int(ceil(double($length) / $limit))}]
+  set sorted [lsort -integer -index $index $items]
+  set size   [expr {int(ceil(double([llength $sorted]) / $shares))}]
+  set pieces {}
+  for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+    lappend pieces [lrange $sorted $first [expr {$first + $size - 1}]]
+  }
+  return $pieces
+}
+
+proc split_groups {items gap} {
+  set groups {}
+  foreach column [split_by_gap $items 1 $gap] {
+    lappend groups {*}[split_by_gap $column 2 $gap]
+  }
+  return $groups
+}
+
+proc eco_summary {label} {
+  set worst 0.0
+  set over 0
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [clock_slew $pin]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $::env(NLPC_ECO_CLOCK_SLEW_PS)} {
+      incr over
+    }
+  }
+  puts [format "eco: %s: worst setup %.1f ps, worst hold %.1f ps, clock pin slew %.1f ps at most (%d over %s ps)" \
+    $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    $worst $over $::env(NLPC_ECO_CLOCK_SLEW_PS)]
+}
+eco_summary "before"
+
+# Placement and connections before the changes, to find what moved
+proc net_signature {net} {
+  set terms {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend terms [list PIN [$bterm getName]]
+  }
+  return [lsort $terms]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  dict set signatures [$net getName] [net_signature $net]
+}
+
+remove_fillers
+
 # ----------------------------------------------------------------------------
-# Input capture leaves
+# 1. Clock slew
 # ----------------------------------------------------------------------------
 
-# Global routing read these leaves 60 to 130 ps later at SS than extraction
-# does, so the tree stage left them early against the mean arrival that the
-# port budgets count from. Each leaf gets a chain for the share of its lead
-# that both corners allow, as in the tree stage.
-set mean_slow [expr {[mean_clock_arrival clk slow] * 1.0}]
-set mean_fast [expr {[mean_clock_arrival clk fast] * 1.0}]
-puts [format "eco: mean clock arrival %.1f ps slow, %.1f ps fast" $mean_slow $mean_fast]
-set ratio   $::env(NLPC_CLOCK_STAGE_RATIO)
-set stage   $::env(NLPC_CLOCK_STAGE_PS)
-set master  [[ord::get_db] findMaster $::env(NLPC_CLOCK_DELAY_BUFFER)]
-set leaves  [dict create]
-foreach inst [$block getInsts] {
-  if {![string match u_input_capture/* [$inst getName]]} {
+set slew_limit $::env(NLPC_ECO_CLOCK_SLEW_PS)
+set largest    [$db findMaster $::env(NLPC_ECO_CLOCK_DRIVER)]
+set group_buffer [$db findMaster $::env(NLPC_ECO_CLOCK_GROUP_BUFFER)]
+set buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+             BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+             BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+set slow_leaves [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  if {[clock_slew $pin] <= $slew_limit} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  dict set slow_leaves [[$iterm getNet] getName] 1
+}
+set upsized 0
+set grouped 0
+set added 0
+foreach name [dict keys $slow_leaves] {
+  set net [$block findNet $name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  # Tiles and the SRAM stay where they are on the tree
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  # A compact leaf gets a larger driver; a long one, whose slew comes from
+  # its wire, a buffer beside each group of its registers
+  if {$span <= $::env(NLPC_ECO_CLOCK_GROUP_SPAN_UM) && $driver ne ""
+      && [[$driver getMaster] getName] in $buffers} {
+    $driver swapMaster $largest
+    incr upsized
+    puts [format "eco: slew: %s (%.0f um) driver %s now %s" $name $span [$driver getName] [$largest getName]]
+    continue
+  }
+  set groups {}
+  foreach part [split_groups $sinks [expr {round($::env(NLPC_GATE_GAP_UM) * $dbu)}]] {
+    lappend groups {*}[split_by_span $part [expr {round($::env(NLPC_ECO_CLOCK_GROUP_SPAN_UM) * $dbu)}]]
+  }
+  foreach group $groups {
+    incr added
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    set buffer [odb::dbInst_create $block $group_buffer "eco_clock_group_$added"]
+    set out [odb::dbNet_create $block "eco_clock_group_${added}_net"]
+    $out setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setSourceType TIMING
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $out
+    }
+  }
+  incr grouped
+  puts [format "eco: slew: %s (%.0f um, %d registers) %d group buffers" $name $span [llength $sinks] [llength $groups]]
+}
+puts "eco: slew: $upsized leaf drivers sized up, $grouped leaves split by $added buffers"
+
+# ----------------------------------------------------------------------------
+# 2. Port registers' clock arrival
+# ----------------------------------------------------------------------------
+
+# Registers on port paths of clk must lie within the port-skew limit of the
+# mean clock arrival. Leaves of such registers that run ahead of the mean
+# get a chain of delay buffers for the share of their lead that both
+# corners allow, as in the tree stage.
+# Port registers are found through the netlist: forward from the data
+# inputs and back from the data outputs, through combinational cells.
+set skip {clk hclk rst_n scan_en test_mode scan_in* scan_out*}
+proc skipped_port {name} {
+  foreach pattern $::skip {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc register_master {master} {
+  return [expr {[$master findMTerm CLK] ne "NULL" && ![$master isBlock]
+                && ![string match ICG* [$master getName]]}]
+}
+set port_registers [dict create]
+set seen [dict create]
+set frontier {}
+set outward {}
+foreach bterm [$block getBTerms] {
+  if {[skipped_port [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    lappend frontier [$bterm getNet]
+  } elseif {[$bterm getIoType] eq "OUTPUT"} {
+    lappend outward [$bterm getNet]
+  }
+}
+while {[llength $frontier]} {
+  set net [lindex $frontier end]
+  set frontier [lrange $frontier 0 end-1]
+  if {[dict exists $seen F[$net getName]]} {
+    continue
+  }
+  dict set seen F[$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[register_master $master]} {
+      dict set port_registers [$inst getName] 1
+    } elseif {![$master isBlock] && ![string match ICG* [$master getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend frontier [$out getNet]
+        }
+      }
+    }
+  }
+}
+while {[llength $outward]} {
+  set net [lindex $outward end]
+  set outward [lrange $outward 0 end-1]
+  if {[dict exists $seen B[$net getName]]} {
+    continue
+  }
+  dict set seen B[$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[register_master $master]} {
+      dict set port_registers [$inst getName] 1
+    } elseif {![$master isBlock] && ![string match ICG* [$master getName]]} {
+      foreach in [$inst getITerms] {
+        if {[$in isInputSignal] && [$in getNet] ne "NULL"} {
+          lappend outward [$in getNet]
+        }
+      }
+    }
+  }
+}
+set clk_registers [dict create]
+foreach cell [all_registers -clock clk -cells] {
+  dict set clk_registers [[sta::sta_to_db_inst $cell] getName] 1
+}
+
+set leaves [dict create]
+dict for {name unused} $port_registers {
+  if {![dict exists $clk_registers $name]} {
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
   set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
     continue
   }
-  dict lappend leaves [[$clock_pin getNet] getName] $clock_pin
+  dict set leaves [[$clock_pin getNet] getName] 1
 }
-set added 0
-dict for {name pins} $leaves {
+puts "eco: skew: [dict size $port_registers] port registers, [dict size $leaves] clk leaves among them"
+
+set mean_slow [mean_clock_arrival clk slow]
+set mean_fast [mean_clock_arrival clk fast]
+puts [format "eco: skew: mean clock arrival %.1f ps slow, %.1f ps fast" $mean_slow $mean_fast]
+set tolerance $::env(NLPC_ECO_SKEW_TOLERANCE_PS)
+set ratio     $::env(NLPC_CLOCK_STAGE_RATIO)
+set stage     $::env(NLPC_CLOCK_STAGE_PS)
+set delay_master [$db findMaster $::env(NLPC_CLOCK_DELAY_BUFFER)]
+set chained 0
+set chain_buffers 0
+set spread_slow {}
+dict for {name unused} $leaves {
+  set net [$block findNet $name]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+        && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins $iterm
+    }
+  }
+  if {![llength $pins]} {
+    continue
+  }
   set slow 0.0
   set fast 0.0
   set xs 0
@@ -79,76 +371,51 @@ dict for {name pins} $leaves {
     incr ys $y
   }
   set count [llength $pins]
-  set lead [expr {(($mean_slow - $slow / $count) + ($mean_fast - $fast / $count)) / (1.0 + 1.0 / $ratio)}]
-  set stages [expr {int(round($lead / $stage))}]
-  puts [format "eco: leaf %-48s %3d registers, %.1f / %.1f ps, lead %.1f ps, %d stages" \
-    $name $count [expr {$slow / $count}] [expr {$fast / $count}] $lead $stages]
-  set net [[lindex $pins 0] getNet]
+  set slow [expr {$slow / $count}]
+  set fast [expr {$fast / $count}]
+  lappend spread_slow [expr {$slow - $mean_slow}]
+  set lead [expr {(($mean_slow - $slow) + ($mean_fast - $fast)) / (1.0 + 1.0 / $ratio)}]
+  if {$lead <= $tolerance} {
+    continue
+  }
+  set stages [expr {max(1, int(round($lead / $stage)))}]
+  puts [format "eco: skew: leaf %-48s %3d registers, %.1f / %.1f ps, lead %.1f ps, %d stages" \
+    $name $count $slow $fast $lead $stages]
+  set driven $net
   for {set index 0} {$index < $stages} {incr index} {
-    incr added
-    set buffer [odb::dbInst_create $block $master "eco_clock_delay_$added"]
-    set out [odb::dbNet_create $block "eco_clock_delay_${added}_net"]
+    incr chain_buffers
+    set buffer [odb::dbInst_create $block $delay_master "eco_clock_delay_$chain_buffers"]
+    set out [odb::dbNet_create $block "eco_clock_delay_${chain_buffers}_net"]
     $out setSigType CLOCK
     $buffer setLocation [expr {$xs / $count}] [expr {$ys / $count}]
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
+    $buffer setSourceType TIMING
+    [$buffer findITerm A] connect $driven
     [$buffer findITerm Y] connect $out
-    set net $out
+    set driven $out
   }
-  if {$stages > 0} {
-    foreach iterm $pins {
-      $iterm disconnect
-      $iterm connect $net
-    }
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $driven
   }
+  incr chained
 }
-puts "eco: $added clock delay buffers"
-
-# ----------------------------------------------------------------------------
-# Clock slew
-# ----------------------------------------------------------------------------
-
-# Leaves whose register pins see more than NLPC_ECO_CLOCK_SLEW_PS at the
-# slow corner get their driver one size up
-set slew_limit $::env(NLPC_ECO_CLOCK_SLEW_PS)
-set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set upsized [dict create]
-foreach pin [sta::all_registers -clock_pins] {
-  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  if {$slew <= $slew_limit} {
-    continue
-  }
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    continue
-  }
-  foreach driver [[$iterm getNet] getITerms] {
-    if {![$driver isOutputSignal]} {
-      continue
-    }
-    set inst [$driver getInst]
-    set index [lsearch $sizes [[$inst getMaster] getName]]
-    if {$index >= 0 && $index < [llength $sizes] - 1 && ![dict exists $upsized [$inst getName]]} {
-      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
-      dict set upsized [$inst getName] 1
-    }
-  }
+if {[llength $spread_slow]} {
+  puts [format "eco: skew: port leaves from %.1f to %.1f ps of the slow mean; %d delayed by %d buffers" \
+    [tcl::mathfunc::min {*}$spread_slow] [tcl::mathfunc::max {*}$spread_slow] $chained $chain_buffers]
 }
-puts "eco: [dict size $upsized] clock drivers one size up"
 
 # ----------------------------------------------------------------------------
-# Test pins, slew and hold
+# 3. Slew, capacitance and hold
 # ----------------------------------------------------------------------------
 
 repair_design -verbose
 repair_timing -hold -hold_margin $::env(NLPC_ECO_HOLD_MARGIN_PS) -setup_margin 0 -verbose
 
 # ----------------------------------------------------------------------------
-# Legalize and route the changes
+# Legalize
 # ----------------------------------------------------------------------------
 
-# Only new and resized cells move; the wires of every net on a cell that
-# moved or changed are routed again
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
@@ -164,30 +431,92 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
+# ----------------------------------------------------------------------------
+# Route again
+# ----------------------------------------------------------------------------
+
+# The detailed router routes every net that has guides, and where only the
+# changed nets kept theirs it still rerouted the whole block around the old
+# wires (over 660,000 violations in its first pass, run record 009). So
+# every signal wire is taken off, the block is routed globally as the grt
+# stage routes it, and the detailed router routes it as the route stage
+# does. Placement is that of the route stage but for the ECO's cells.
 set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr changed
-    }
+  set name [$net getName]
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+    incr changed
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  $net clearGuides
+}
+puts "eco: route: $changed nets changed; every signal net is routed again"
+
+pin_access
+global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1 \
+  -drc_report_iter_step 5
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
   }
 }
-puts "eco: $changed nets to route again"
+puts "eco: route: $unrouted nets with two or more pins left without wires"
+if {$unrouted} {
+  error "eco: $unrouted nets unrouted"
+}
 
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-write_db $::env(RESULTS_DIR)/5_route.odb
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+eco_extract 5_4_eco_after
+eco_summary "after"
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -digits 1
+set slews {}
+foreach pin [sta::all_registers -clock_pins] {
+  lappend slews [list [clock_slew $pin] [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]]]
+}
+foreach entry [lrange [lsort -real -decreasing -index 0 $slews] 0 19] {
+  puts [format "eco: after: clock pin slew %.1f ps at %s on %s" {*}$entry]
+}
+
+# Port registers of clk against the mean clock arrival, at both corners
+foreach corner {slow fast} {
+  set mean [mean_clock_arrival clk $corner]
+  set low 1e9
+  set high -1e9
+  set over 0
+  dict for {name unused} $port_registers {
+    if {![dict exists $clk_registers $name]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set offset [expr {[arrival_at [get_pins [$inst getName]/CLK] $corner] - $mean}]
+    set low  [expr {min($low, $offset)}]
+    set high [expr {max($high, $offset)}]
+    if {abs($offset) > 50} {
+      incr over
+    }
+  }
+  puts [format "eco: after: %s port registers of clk from %.1f to %.1f ps of the mean %.1f ps, %d beyond 50 ps" \
+    $corner $low $high $mean $over]
+}
+file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb

@@ -46,7 +46,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # The tiles route up to M6 and bring their supplies out on M6, so the top's
 # M7 straps land on those pins.
 define_pdn_grid -macro -cells nlpc_tile -name tiles -voltage_domains CORE \
-  -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+  -halo "$::env(NLPC_PDN_HALO) $::env(NLPC_PDN_HALO) $::env(NLPC_PDN_HALO) $::env(NLPC_PDN_HALO)"
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # ----------------------------------------------------------------------------
@@ -56,7 +56,7 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 # The SRAM's rails run on M4, so M5 straps cross them and M6 straps carry
 # them up to the M7 straps.
 define_pdn_grid -macro -cells fakeram_256x128 -name sram -voltage_domains CORE \
-  -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+  -halo "$::env(NLPC_PDN_HALO) $::env(NLPC_PDN_HALO) $::env(NLPC_PDN_HALO) $::env(NLPC_PDN_HALO)"
 add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 2.160 -offset 0.540
 add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 1.504
 add_pdn_connect -grid sram -layers {M4 M5}

@@ -103,10 +103,10 @@ top-route: top-grt
 	  --previous $(NLPC_TOP_STAMPS)/grt --output $(NLPC_TOP_RESULTS)/5_route.odb \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# ECO on the routed database: the input capture's clock leaves, the test
-# pins' nets, clock slew and hold, routed again where they changed. It
-# reads the route stage's filled database and replaces 5_route.odb. Not yet
-# part of top-final: its detailed routing did not converge (run record 008).
+# ECO on the routed database (flow/nlpc_top/eco.tcl): clock slew, the port
+# registers' clock arrival and hold, measured on extracted parasitics, then
+# routed again. It reads the route stage's filled database and replaces
+# 5_route.odb, which the final stage reads.
 .PHONY: top-eco
 top-eco: top-route
 	$(NLPC_TOP_STAGE) --stage eco --stamp $(NLPC_TOP_STAMPS)/eco \
@@ -119,12 +119,12 @@ top-eco: top-route
 NLPC_TOP_TILE_GDS ?= $(NLPC_TOP_ROOT)/build/nlpc_tile/results/asap7/nlpc_tile/base/6_final.gds
 
 .PHONY: top-final
-top-final: top-route
+top-final: top-eco
 	@test -s $(NLPC_TOP_TILE_GDS) || { echo "top-final: no tile GDS at $(NLPC_TOP_TILE_GDS)"; exit 1; }
 	python3 $(NLPC_TOP_ROOT)/flow/common/stage.py --root $(NLPC_TOP_ROOT) --flow-home $(FLOW_HOME) \
 	  --make "$(NLPC_TOP_FLOW_MAKE) ADDITIONAL_GDS=$(NLPC_TOP_TILE_GDS)" \
 	  --stage final --stamp $(NLPC_TOP_STAMPS)/final \
-	  --previous $(NLPC_TOP_STAMPS)/route --output $(NLPC_TOP_RESULTS)/6_final.gds \
+	  --previous $(NLPC_TOP_STAMPS)/eco --output $(NLPC_TOP_RESULTS)/6_final.gds \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
 	  --extra $(NLPC_TOP_TILE_GDS)
 
@@ -195,7 +195,7 @@ check-top-setup:
 	@mkdir -p $(NLPC_TOP_WORK)/checks
 	@for mode in func shift; do \
 	  $(NLPC_TOP_FLOW_MAKE) -s run RUN_SCRIPT=$(NLPC_TOP_ROOT)/flow/common/check_setup.tcl \
-	    RUN_LOG_NAME_STEM=check_setup_$$mode SIGNOFF_MODE=$$mode CHECK_MODES="func shift" \
+	    RUN_LOG_NAME_STEM=check_setup_$$mode SIGNOFF_MODE=$$mode NLPC_TEST_PINS_FREE=0 CHECK_MODES="func shift" \
 	    CHECK_ODB=$(NLPC_TOP_RESULTS)/3_place.odb CHECK_RESULT=$(NLPC_TOP_WORK)/checks/setup_$$mode.txt \
 	    > $(NLPC_TOP_WORK)/checks/setup_$$mode.log 2>&1; \
 	done
