@@ -177,7 +177,7 @@ export NLPC_ECO_CLOCK_DRIVER        = BUFx16f_ASAP7_75t_L
 export NLPC_ECO_CLOCK_GROUP_BUFFER  = BUFx8_ASAP7_75t_L
 export NLPC_ECO_CLOCK_GROUP_SPAN_UM = 25
 export NLPC_ECO_SKEW_TOLERANCE_PS   = 15
-export NLPC_ECO_HOLD_MARGIN_PS      = 10
+export NLPC_ECO_HOLD_MARGIN_PS      = 20
 
 # ----------------------------------------------------------------------------
 # Final report

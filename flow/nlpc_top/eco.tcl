@@ -22,6 +22,10 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set db    [ord::get_db]
 
+# The flow's stages bar these cells (the platform's *xp* among them); the
+# ECO's repairs must too
+set_dont_use $::env(DONT_USE_CELLS)
+
 set_global_routing_layer_adjustment $::env(NLPC_SIGNAL_LAYERS) $::env(NLPC_LAYER_ADJUSTMENT)
 set_routing_layers -signal $::env(NLPC_SIGNAL_LAYERS) -clock $::env(NLPC_CLOCK_LAYERS)
 
@@ -189,14 +193,20 @@ foreach name [dict keys $slow_leaves] {
     lassign [$iterm getAvgXY] found x y
     lappend sinks [list $iterm $x $y]
   }
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
-                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  set span 0.0
+  if {[llength $sinks]} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  }
   # A compact leaf gets a larger driver; a long one, whose slew comes from
   # its wire, a buffer beside each group of its registers
-  if {$span <= $::env(NLPC_ECO_CLOCK_GROUP_SPAN_UM) && $driver ne ""
-      && [[$driver getMaster] getName] in $buffers} {
+  if {$span <= $::env(NLPC_ECO_CLOCK_GROUP_SPAN_UM) || [llength $sinks] < 2} {
+    if {$driver eq "" || [[$driver getMaster] getName] ni $buffers} {
+      puts [format "eco: slew: %s (%.0f um) left as it is" $name $span]
+      continue
+    }
     $driver swapMaster $largest
     incr upsized
     puts [format "eco: slew: %s (%.0f um) driver %s now %s" $name $span [$driver getName] [$largest getName]]
