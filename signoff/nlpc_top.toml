@@ -6,10 +6,15 @@ include = ["signoff/nlpc_top.limits.toml", "signoff/nlpc_top.power.toml"]
 design  = "design.json"
 patience = 4
 
+# The flow's work folder of the top; -D top_work=FOLDER judges a trial run
+# made in another folder
+[vars]
+top_work = "build/nlpc_top"
+
 [files]
-synth = "build/nlpc_top/results/asap7/nlpc_top/base/1_2_yosys.v"
-odb   = "build/nlpc_top/results/asap7/nlpc_top/base/6_final.odb"
-gds   = "build/nlpc_top/results/asap7/nlpc_top/base/6_final.gds"
+synth = "$top_work/results/asap7/nlpc_top/base/1_2_yosys.v"
+odb   = "$top_work/results/asap7/nlpc_top/base/6_final.odb"
+gds   = "$top_work/results/asap7/nlpc_top/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros

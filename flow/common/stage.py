@@ -31,7 +31,7 @@ OWN_STAGES = {
     "TILE_HEIGHT": "floorplan",
     "CORE_INSET": "floorplan",
     "NLPC_SDC_FILE": "cts",
-    "NLPC_TEST_PINS_FREE": "floorplan",
+    "NLPC_TEST_PINS_FREE": "synth",
     "NLPC_PDN_HALO": "floorplan",
 }
 # The top's clock-tree settings
@@ -42,10 +42,12 @@ OWN_STAGES.update({name: "cts" for name in (
     "NLPC_BALANCED_CLOCK", "NLPC_LANE_SKEW_PS", "NLPC_CLOCK_DELAY_BUFFER",
     "NLPC_CLOCK_TRUNK_BUFFER", "NLPC_CLOCK_STAGE_PS", "NLPC_CLOCK_STAGE_RATIO",
     "NLPC_MAX_BUFFER_PERCENT", "NLPC_GATE_GAP_UM", "NLPC_GATE_SPAN_UM")})
-OWN_STAGES.update({name: "eco" for name in (
+# The ECO's settings, read by both of its passes
+OWN_STAGES.update({name: ("eco1", "eco2") for name in (
     "NLPC_ECO_CLOCK_SLEW_PS", "NLPC_ECO_CLOCK_DRIVER", "NLPC_ECO_CLOCK_GROUP_BUFFER",
-    "NLPC_ECO_CLOCK_GROUP_SPAN_UM",
-    "NLPC_ECO_SKEW_TOLERANCE_PS", "NLPC_ECO_HOLD_MARGIN_PS")})
+    "NLPC_ECO_CLOCK_GROUP_SPAN_UM", "NLPC_ECO_SKEW_TOLERANCE_PS",
+    "NLPC_ECO_SLEW_MARGIN", "NLPC_ECO_SETUP_MARGIN_PS", "NLPC_ECO_HOLD_MARGIN_PS",
+    "NLPC_ECO_STEPS", "NLPC_ECO_INPUT", "NLPC_ECO_OUTPUT")})
 
 SOURCED = re.compile(r"flow/common/[\w.]+")
 
@@ -103,7 +105,8 @@ def stage_hash(args, orfs_make):
     root = os.path.realpath(args.root)
     variables = flow_variables(orfs_make)
     skipped = other_stage_variables(args.flow_home, args.stage) | IGNORED
-    skipped |= {name for name, stage in OWN_STAGES.items() if stage != args.stage}
+    skipped |= {name for name, stage in OWN_STAGES.items()
+                if args.stage not in (stage if isinstance(stage, tuple) else (stage,))}
     # RESULTS_* list the files already built
     skipped |= {name for name in variables if name.startswith("RESULTS_")}
 

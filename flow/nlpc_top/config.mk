@@ -28,7 +28,9 @@ export SIGNOFF_MODE  ?= func
 # The flow times scan_en and test_mode as slow inputs on clk rather than
 # holding them by case analysis, so that repair_design buffers their nets
 # (under case analysis it leaves them alone) and hold repair sees the shift
-# paths. Sign-off and the project's checks hold them per mode.
+# paths. Sign-off and the project's checks hold them per mode. Synthesis
+# writes the constraints that every later stage reads, so the setting
+# belongs to that stage.
 export NLPC_TEST_PINS_FREE ?= 1
 
 # Tile views, as top.mk prepares them
@@ -177,6 +179,8 @@ export NLPC_ECO_CLOCK_DRIVER        = BUFx16f_ASAP7_75t_L
 export NLPC_ECO_CLOCK_GROUP_BUFFER  = BUFx8_ASAP7_75t_L
 export NLPC_ECO_CLOCK_GROUP_SPAN_UM = 25
 export NLPC_ECO_SKEW_TOLERANCE_PS   = 15
+export NLPC_ECO_SLEW_MARGIN         = 20
+export NLPC_ECO_SETUP_MARGIN_PS     = 10
 export NLPC_ECO_HOLD_MARGIN_PS      = 20
 
 # ----------------------------------------------------------------------------

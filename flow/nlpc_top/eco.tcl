@@ -2,7 +2,7 @@
 # eco.tcl              Routed top: clock slew, port skew and hold by ECO
 # ============================================================================
 
-# Reads the route stage's filled database, extracts it as the final stage
+# Reads a routed database (NLPC_ECO_INPUT), extracts it as the final stage
 # does, and on those parasitics:
 #   1. gives leaves whose register clock pins exceed NLPC_ECO_CLOCK_SLEW_PS
 #      at the slow corner the largest clock driver where their registers lie
@@ -10,13 +10,23 @@
 #      of their registers;
 #   2. delays each leaf that clocks registers on port paths and runs more
 #      than NLPC_ECO_SKEW_TOLERANCE_PS ahead of the mean clock arrival;
-#   3. repairs slew, capacitance and hold (margin NLPC_ECO_HOLD_MARGIN_PS).
+#   3. repairs slew and capacitance (margin NLPC_ECO_SLEW_MARGIN, percent),
+#      setup (NLPC_ECO_SETUP_MARGIN_PS) and hold (NLPC_ECO_HOLD_MARGIN_PS).
+# NLPC_ECO_STEPS picks the steps of a pass (top.mk runs two).
 # Only new and resized cells move; then the block is routed again from
-# global routing on. Writes 5_route.odb, extracted again for a report of
+# global routing on. Writes NLPC_ECO_OUTPUT, extracted again for a report of
 # what the ECO left.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+# NLPC_ECO_INPUT and NLPC_ECO_OUTPUT name the databases in the results
+# folder, NLPC_ECO_STEPS the steps of this pass (slew skew design setup hold)
+set steps $::env(NLPC_ECO_STEPS)
+foreach step $steps {
+  if {$step ni {slew skew design setup hold}} {
+    error "eco: unknown step '$step'"
+  }
+}
+load_design $::env(NLPC_ECO_INPUT) 5_route.sdc
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -38,7 +48,7 @@ proc eco_extract {name} {
   }
 }
 
-eco_extract 5_4_eco_before
+eco_extract [file rootname $::env(NLPC_ECO_OUTPUT)]_before
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
@@ -155,89 +165,91 @@ remove_fillers
 # 1. Clock slew
 # ----------------------------------------------------------------------------
 
-set slew_limit $::env(NLPC_ECO_CLOCK_SLEW_PS)
-set largest    [$db findMaster $::env(NLPC_ECO_CLOCK_DRIVER)]
-set group_buffer [$db findMaster $::env(NLPC_ECO_CLOCK_GROUP_BUFFER)]
-set buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
-             BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
-             BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+if {"slew" in $steps} {
+  set slew_limit $::env(NLPC_ECO_CLOCK_SLEW_PS)
+  set largest    [$db findMaster $::env(NLPC_ECO_CLOCK_DRIVER)]
+  set group_buffer [$db findMaster $::env(NLPC_ECO_CLOCK_GROUP_BUFFER)]
+  set buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+               BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+               BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
-set slow_leaves [dict create]
-foreach pin [sta::all_registers -clock_pins] {
-  if {[clock_slew $pin] <= $slew_limit} {
-    continue
-  }
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    continue
-  }
-  dict set slow_leaves [[$iterm getNet] getName] 1
-}
-set upsized 0
-set grouped 0
-set added 0
-foreach name [dict keys $slow_leaves] {
-  set net [$block findNet $name]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  # Tiles and the SRAM stay where they are on the tree
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+  set slow_leaves [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[clock_slew $pin] <= $slew_limit} {
       continue
     }
-    lassign [$iterm getAvgXY] found x y
-    lappend sinks [list $iterm $x $y]
-  }
-  set span 0.0
-  if {[llength $sinks]} {
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
-                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-  }
-  # A compact leaf gets a larger driver; a long one, whose slew comes from
-  # its wire, a buffer beside each group of its registers
-  if {$span <= $::env(NLPC_ECO_CLOCK_GROUP_SPAN_UM) || [llength $sinks] < 2} {
-    if {$driver eq "" || [[$driver getMaster] getName] ni $buffers} {
-      puts [format "eco: slew: %s (%.0f um) left as it is" $name $span]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       continue
     }
-    $driver swapMaster $largest
-    incr upsized
-    puts [format "eco: slew: %s (%.0f um) driver %s now %s" $name $span [$driver getName] [$largest getName]]
-    continue
+    dict set slow_leaves [[$iterm getNet] getName] 1
   }
-  set groups {}
-  foreach part [split_groups $sinks [expr {round($::env(NLPC_GATE_GAP_UM) * $dbu)}]] {
-    lappend groups {*}[split_by_span $part [expr {round($::env(NLPC_ECO_CLOCK_GROUP_SPAN_UM) * $dbu)}]]
-  }
-  foreach group $groups {
-    incr added
-    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
-    set buffer [odb::dbInst_create $block $group_buffer "eco_clock_group_$added"]
-    set out [odb::dbNet_create $block "eco_clock_group_${added}_net"]
-    $out setSigType CLOCK
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    $buffer setSourceType TIMING
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $out
-    foreach sink $group {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $out
+  set upsized 0
+  set grouped 0
+  set added 0
+  foreach name [dict keys $slow_leaves] {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
     }
+    # Tiles and the SRAM stay where they are on the tree
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+    set span 0.0
+    if {[llength $sinks]} {
+      set xs [lmap sink $sinks {lindex $sink 1}]
+      set ys [lmap sink $sinks {lindex $sink 2}]
+      set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                          [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    }
+    # A compact leaf gets a larger driver; a long one, whose slew comes from
+    # its wire, a buffer beside each group of its registers
+    if {$span <= $::env(NLPC_ECO_CLOCK_GROUP_SPAN_UM) || [llength $sinks] < 2} {
+      if {$driver eq "" || [[$driver getMaster] getName] ni $buffers} {
+        puts [format "eco: slew: %s (%.0f um) left as it is" $name $span]
+        continue
+      }
+      $driver swapMaster $largest
+      incr upsized
+      puts [format "eco: slew: %s (%.0f um) driver %s now %s" $name $span [$driver getName] [$largest getName]]
+      continue
+    }
+    set groups {}
+    foreach part [split_groups $sinks [expr {round($::env(NLPC_GATE_GAP_UM) * $dbu)}]] {
+      lappend groups {*}[split_by_span $part [expr {round($::env(NLPC_ECO_CLOCK_GROUP_SPAN_UM) * $dbu)}]]
+    }
+    foreach group $groups {
+      incr added
+      set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+      set buffer [odb::dbInst_create $block $group_buffer "eco_clock_group_$added"]
+      set out [odb::dbNet_create $block "eco_clock_group_${added}_net"]
+      $out setSigType CLOCK
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      $buffer setSourceType TIMING
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $out
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $out
+      }
+    }
+    incr grouped
+    puts [format "eco: slew: %s (%.0f um, %d registers) %d group buffers" $name $span [llength $sinks] [llength $groups]]
   }
-  incr grouped
-  puts [format "eco: slew: %s (%.0f um, %d registers) %d group buffers" $name $span [llength $sinks] [llength $groups]]
+  puts "eco: slew: $upsized leaf drivers sized up, $grouped leaves split by $added buffers"
 }
-puts "eco: slew: $upsized leaf drivers sized up, $grouped leaves split by $added buffers"
 
 # ----------------------------------------------------------------------------
 # 2. Port registers' clock arrival
@@ -346,81 +358,91 @@ dict for {name unused} $port_registers {
 }
 puts "eco: skew: [dict size $port_registers] port registers, [dict size $leaves] clk leaves among them"
 
-set mean_slow [mean_clock_arrival clk slow]
-set mean_fast [mean_clock_arrival clk fast]
-puts [format "eco: skew: mean clock arrival %.1f ps slow, %.1f ps fast" $mean_slow $mean_fast]
-set tolerance $::env(NLPC_ECO_SKEW_TOLERANCE_PS)
-set ratio     $::env(NLPC_CLOCK_STAGE_RATIO)
-set stage     $::env(NLPC_CLOCK_STAGE_PS)
-set delay_master [$db findMaster $::env(NLPC_CLOCK_DELAY_BUFFER)]
-set chained 0
-set chain_buffers 0
-set spread_slow {}
-dict for {name unused} $leaves {
-  set net [$block findNet $name]
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK"
-        && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      lappend pins $iterm
+if {"skew" in $steps} {
+  set mean_slow [mean_clock_arrival clk slow]
+  set mean_fast [mean_clock_arrival clk fast]
+  puts [format "eco: skew: mean clock arrival %.1f ps slow, %.1f ps fast" $mean_slow $mean_fast]
+  set tolerance $::env(NLPC_ECO_SKEW_TOLERANCE_PS)
+  set ratio     $::env(NLPC_CLOCK_STAGE_RATIO)
+  set stage     $::env(NLPC_CLOCK_STAGE_PS)
+  set delay_master [$db findMaster $::env(NLPC_CLOCK_DELAY_BUFFER)]
+  set chained 0
+  set chain_buffers 0
+  set spread_slow {}
+  dict for {name unused} $leaves {
+    set net [$block findNet $name]
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+          && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend pins $iterm
+      }
     }
+    if {![llength $pins]} {
+      continue
+    }
+    set slow 0.0
+    set fast 0.0
+    set xs 0
+    set ys 0
+    foreach iterm $pins {
+      set pin [get_pins [[$iterm getInst] getName]/CLK]
+      set slow [expr {$slow + [arrival_at $pin slow]}]
+      set fast [expr {$fast + [arrival_at $pin fast]}]
+      lassign [$iterm getAvgXY] found x y
+      incr xs $x
+      incr ys $y
+    }
+    set count [llength $pins]
+    set slow [expr {$slow / $count}]
+    set fast [expr {$fast / $count}]
+    lappend spread_slow [expr {$slow - $mean_slow}]
+    set lead [expr {(($mean_slow - $slow) + ($mean_fast - $fast)) / (1.0 + 1.0 / $ratio)}]
+    if {$lead <= $tolerance} {
+      continue
+    }
+    set stages [expr {max(1, int(round($lead / $stage)))}]
+    puts [format "eco: skew: leaf %-48s %3d registers, %.1f / %.1f ps, lead %.1f ps, %d stages" \
+      $name $count $slow $fast $lead $stages]
+    set driven $net
+    for {set index 0} {$index < $stages} {incr index} {
+      incr chain_buffers
+      set buffer [odb::dbInst_create $block $delay_master "eco_clock_delay_$chain_buffers"]
+      set out [odb::dbNet_create $block "eco_clock_delay_${chain_buffers}_net"]
+      $out setSigType CLOCK
+      $buffer setLocation [expr {$xs / $count}] [expr {$ys / $count}]
+      $buffer setPlacementStatus PLACED
+      $buffer setSourceType TIMING
+      [$buffer findITerm A] connect $driven
+      [$buffer findITerm Y] connect $out
+      set driven $out
+    }
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $driven
+    }
+    incr chained
   }
-  if {![llength $pins]} {
-    continue
+  if {[llength $spread_slow]} {
+    puts [format "eco: skew: port leaves from %.1f to %.1f ps of the slow mean; %d delayed by %d buffers" \
+      [tcl::mathfunc::min {*}$spread_slow] [tcl::mathfunc::max {*}$spread_slow] $chained $chain_buffers]
   }
-  set slow 0.0
-  set fast 0.0
-  set xs 0
-  set ys 0
-  foreach iterm $pins {
-    set pin [get_pins [[$iterm getInst] getName]/CLK]
-    set slow [expr {$slow + [arrival_at $pin slow]}]
-    set fast [expr {$fast + [arrival_at $pin fast]}]
-    lassign [$iterm getAvgXY] found x y
-    incr xs $x
-    incr ys $y
-  }
-  set count [llength $pins]
-  set slow [expr {$slow / $count}]
-  set fast [expr {$fast / $count}]
-  lappend spread_slow [expr {$slow - $mean_slow}]
-  set lead [expr {(($mean_slow - $slow) + ($mean_fast - $fast)) / (1.0 + 1.0 / $ratio)}]
-  if {$lead <= $tolerance} {
-    continue
-  }
-  set stages [expr {max(1, int(round($lead / $stage)))}]
-  puts [format "eco: skew: leaf %-48s %3d registers, %.1f / %.1f ps, lead %.1f ps, %d stages" \
-    $name $count $slow $fast $lead $stages]
-  set driven $net
-  for {set index 0} {$index < $stages} {incr index} {
-    incr chain_buffers
-    set buffer [odb::dbInst_create $block $delay_master "eco_clock_delay_$chain_buffers"]
-    set out [odb::dbNet_create $block "eco_clock_delay_${chain_buffers}_net"]
-    $out setSigType CLOCK
-    $buffer setLocation [expr {$xs / $count}] [expr {$ys / $count}]
-    $buffer setPlacementStatus PLACED
-    $buffer setSourceType TIMING
-    [$buffer findITerm A] connect $driven
-    [$buffer findITerm Y] connect $out
-    set driven $out
-  }
-  foreach iterm $pins {
-    $iterm disconnect
-    $iterm connect $driven
-  }
-  incr chained
-}
-if {[llength $spread_slow]} {
-  puts [format "eco: skew: port leaves from %.1f to %.1f ps of the slow mean; %d delayed by %d buffers" \
-    [tcl::mathfunc::min {*}$spread_slow] [tcl::mathfunc::max {*}$spread_slow] $chained $chain_buffers]
 }
 
 # ----------------------------------------------------------------------------
 # 3. Slew, capacitance and hold
 # ----------------------------------------------------------------------------
 
-repair_design -verbose
-repair_timing -hold -hold_margin $::env(NLPC_ECO_HOLD_MARGIN_PS) -setup_margin 0 -verbose
+# Margins, since routing every net again moves slews and slack a little
+if {"design" in $steps} {
+  repair_design -slew_margin $::env(NLPC_ECO_SLEW_MARGIN) -cap_margin $::env(NLPC_ECO_SLEW_MARGIN) -verbose
+}
+if {"setup" in $steps} {
+  repair_timing -setup -setup_margin $::env(NLPC_ECO_SETUP_MARGIN_PS) -verbose
+}
+if {"hold" in $steps} {
+  repair_timing -hold -hold_margin $::env(NLPC_ECO_HOLD_MARGIN_PS) -setup_margin 0 -verbose
+}
 
 # ----------------------------------------------------------------------------
 # Legalize
@@ -470,8 +492,8 @@ puts "eco: route: $changed nets changed; every signal net is routed again"
 
 pin_access
 global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1 \
+  -congestion_report_file $::env(REPORTS_DIR)/[file rootname $::env(NLPC_ECO_OUTPUT)]_congestion.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/[file rootname $::env(NLPC_ECO_OUTPUT)]_drc.rpt -droute_end_iter 64 -verbose 1 \
   -drc_report_iter_step 5
 set unrouted 0
 foreach net [$block getNets] {
@@ -492,8 +514,8 @@ check_placement
 # Result
 # ----------------------------------------------------------------------------
 
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
-eco_extract 5_4_eco_after
+write_db $::env(RESULTS_DIR)/$::env(NLPC_ECO_OUTPUT)
+eco_extract [file rootname $::env(NLPC_ECO_OUTPUT)]_after
 eco_summary "after"
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -digits 1
@@ -529,4 +551,3 @@ foreach corner {slow fast} {
   puts [format "eco: after: %s port registers of clk from %.1f to %.1f ps of the mean %.1f ps, %d beyond 50 ps" \
     $corner $low $high $mean $over]
 }
-file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb

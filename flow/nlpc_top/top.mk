@@ -103,15 +103,29 @@ top-route: top-grt
 	  --previous $(NLPC_TOP_STAMPS)/grt --output $(NLPC_TOP_RESULTS)/5_route.odb \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# ECO on the routed database (flow/nlpc_top/eco.tcl): clock slew, the port
-# registers' clock arrival and hold, measured on extracted parasitics, then
-# routed again. It reads the route stage's filled database and replaces
+# ECO on the routed database (flow/nlpc_top/eco.tcl), in two passes that
+# each route the block again. The first mends clock slew and the port
+# registers' clock arrival, slew and setup; the second, on parasitics that
+# include the first pass's clock cells, the port registers once more, slew,
+# setup and hold. It reads the route stage's filled database and writes
 # 5_route.odb, which the final stage reads.
-.PHONY: top-eco
-top-eco: top-route
-	$(NLPC_TOP_STAGE) --stage eco --stamp $(NLPC_TOP_STAMPS)/eco \
-	  --previous $(NLPC_TOP_STAMPS)/route --output $(NLPC_TOP_RESULTS)/5_route.odb \
-	  run RUN_SCRIPT=$(NLPC_TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+.PHONY: top-eco top-eco1
+top-eco1: top-route
+	python3 $(NLPC_TOP_ROOT)/flow/common/stage.py --root $(NLPC_TOP_ROOT) --flow-home $(FLOW_HOME) \
+	  --make "$(NLPC_TOP_FLOW_MAKE) NLPC_ECO_STEPS='slew skew design setup' \
+	          NLPC_ECO_INPUT=5_3_fillcell.odb NLPC_ECO_OUTPUT=5_4_eco1.odb" \
+	  --stage eco1 --stamp $(NLPC_TOP_STAMPS)/eco1 \
+	  --previous $(NLPC_TOP_STAMPS)/route --output $(NLPC_TOP_RESULTS)/5_4_eco1.odb \
+	  run RUN_SCRIPT=$(NLPC_TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco1 \
+	  --extra $(NLPC_TOP_FLOW)/eco.tcl
+
+top-eco: top-eco1
+	python3 $(NLPC_TOP_ROOT)/flow/common/stage.py --root $(NLPC_TOP_ROOT) --flow-home $(FLOW_HOME) \
+	  --make "$(NLPC_TOP_FLOW_MAKE) NLPC_ECO_STEPS='skew design setup hold' \
+	          NLPC_ECO_INPUT=5_4_eco1.odb NLPC_ECO_OUTPUT=5_route.odb" \
+	  --stage eco2 --stamp $(NLPC_TOP_STAMPS)/eco2 \
+	  --previous $(NLPC_TOP_STAMPS)/eco1 --output $(NLPC_TOP_RESULTS)/5_route.odb \
+	  run RUN_SCRIPT=$(NLPC_TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco2 \
 	  --extra $(NLPC_TOP_FLOW)/eco.tcl
 
 # Fill, final report and GDS. The tile's GDS joins the merge here alone: the
@@ -124,7 +138,7 @@ top-final: top-eco
 	python3 $(NLPC_TOP_ROOT)/flow/common/stage.py --root $(NLPC_TOP_ROOT) --flow-home $(FLOW_HOME) \
 	  --make "$(NLPC_TOP_FLOW_MAKE) ADDITIONAL_GDS=$(NLPC_TOP_TILE_GDS)" \
 	  --stage final --stamp $(NLPC_TOP_STAMPS)/final \
-	  --previous $(NLPC_TOP_STAMPS)/eco --output $(NLPC_TOP_RESULTS)/6_final.gds \
+	  --previous $(NLPC_TOP_STAMPS)/eco2 --output $(NLPC_TOP_RESULTS)/6_final.gds \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
 	  --extra $(NLPC_TOP_TILE_GDS)
 
