@@ -52,9 +52,12 @@ eco_extract [file rootname $::env(NLPC_ECO_OUTPUT)]_before
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
-# The flow's constraints leave scan_en and test_mode free (NLPC_TEST_PINS_FREE);
-# a database from constraints that held them is freed here as well.
-catch {unset_case_analysis [get_ports {scan_en test_mode}]}
+# The flow's constraints leave scan_en and test_mode free (NLPC_TEST_PINS_FREE),
+# so that the flow buffers their nets, and time them against clk's 1 ns,
+# which a net across the die does not meet (sign-off times them at the
+# shift period of 10 ns). The ECO holds them at 0 as sign-off's functional
+# mode does; the scan inputs' paths are timed in that mode too.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 source /opt/signoff/sdc.tcl
 
 proc arrival_at {pin corner} {
