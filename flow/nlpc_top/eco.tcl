@@ -94,6 +94,26 @@ proc split_by_gap {items index gap} {
   }
   return $clusters
 }
+# A new buffer and its output net, numbered past any that an earlier pass
+# left under the same name
+proc eco_buffer {prefix master} {
+  set block [ord::get_db_block]
+  if {![info exists ::eco_count($prefix)]} {
+    set ::eco_count($prefix) 0
+  }
+  while 1 {
+    set name "${prefix}_[incr ::eco_count($prefix)]"
+    if {[$block findInst $name] eq "NULL" && [$block findNet ${name}_net] eq "NULL"} {
+      break
+    }
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $inst setSourceType TIMING
+  return [list $inst $net]
+}
+
 proc split_by_span {items limit} {
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
@@ -185,13 +205,12 @@ if {"slew" in $steps} {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       continue
     }
-    dict set slow_leaves [[$iterm getNet] getName] 1
+    dict set slow_leaves [[$iterm getNet] getName] [$iterm getNet]
   }
   set upsized 0
   set grouped 0
   set added 0
-  foreach name [dict keys $slow_leaves] {
-    set net [$block findNet $name]
+  dict for {name net} $slow_leaves {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -234,12 +253,9 @@ if {"slew" in $steps} {
       incr added
       set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
       set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
-      set buffer [odb::dbInst_create $block $group_buffer "eco_clock_group_$added"]
-      set out [odb::dbNet_create $block "eco_clock_group_${added}_net"]
-      $out setSigType CLOCK
+      lassign [eco_buffer eco_clock_group $group_buffer] buffer out
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      $buffer setSourceType TIMING
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $out
       foreach sink $group {
@@ -410,12 +426,9 @@ if {"skew" in $steps} {
     set driven $net
     for {set index 0} {$index < $stages} {incr index} {
       incr chain_buffers
-      set buffer [odb::dbInst_create $block $delay_master "eco_clock_delay_$chain_buffers"]
-      set out [odb::dbNet_create $block "eco_clock_delay_${chain_buffers}_net"]
-      $out setSigType CLOCK
+      lassign [eco_buffer eco_clock_delay $delay_master] buffer out
       $buffer setLocation [expr {$xs / $count}] [expr {$ys / $count}]
       $buffer setPlacementStatus PLACED
-      $buffer setSourceType TIMING
       [$buffer findITerm A] connect $driven
       [$buffer findITerm Y] connect $out
       set driven $out

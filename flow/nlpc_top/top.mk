@@ -104,10 +104,9 @@ top-route: top-grt
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ECO on the routed database (flow/nlpc_top/eco.tcl), in two passes that
-# each route the block again. The first mends clock slew and the port
-# registers' clock arrival, slew and setup; the second, on parasitics that
-# include the first pass's clock cells, the port registers once more, slew,
-# setup and hold. It reads the route stage's filled database and writes
+# each route the block again. The first mends clock slew, the port
+# registers' clock arrival, slew and setup; the second repeats them on
+# parasitics that include the first pass's clock cells, and repairs hold. It reads the route stage's filled database and writes
 # 5_route.odb, which the final stage reads.
 .PHONY: top-eco top-eco1
 top-eco1: top-route
@@ -121,7 +120,7 @@ top-eco1: top-route
 
 top-eco: top-eco1
 	python3 $(NLPC_TOP_ROOT)/flow/common/stage.py --root $(NLPC_TOP_ROOT) --flow-home $(FLOW_HOME) \
-	  --make "$(NLPC_TOP_FLOW_MAKE) NLPC_ECO_STEPS='skew design setup hold' \
+	  --make "$(NLPC_TOP_FLOW_MAKE) NLPC_ECO_STEPS='slew skew design setup hold' \
 	          NLPC_ECO_INPUT=5_4_eco1.odb NLPC_ECO_OUTPUT=5_route.odb" \
 	  --stage eco2 --stamp $(NLPC_TOP_STAMPS)/eco2 \
 	  --previous $(NLPC_TOP_STAMPS)/eco1 --output $(NLPC_TOP_RESULTS)/5_route.odb \
