@@ -95,6 +95,27 @@ after the stage named. Cells are logic cells (no taps or fill).
      - 19,953
      - 142,899 (die)
 
+   * - 009
+     - ``nlpc_top``
+     - routed, ECO trial on the previous placement
+     - -41.0
+     - n/a
+     - -9.8 (FF)
+     - 0
+     - 0 (router)
+     - n/a
+     - 142,899 (die)
+   * - 009
+     - ``nlpc_top``
+     - rebuilt, two ECO passes, full sign-off
+     - -125.6
+     - -408.7
+     - -5.1 (FF, shift)
+     - 0
+     - 0
+     - 21,688
+     - 142,899 (die)
+
 2. Records
 ==========
 
@@ -112,3 +133,6 @@ after the stage named. Cells are logic cells (no taps or fill).
 * ``008-top-tree-balance.rst``: the top's tree balanced on one target and
   on global-route parasitics, the routed top's sign-off, the ECO attempt
   and the flat timing.
+* ``009-top-eco.rst``: causes of the routed top's misses, the grid halo,
+  the test pins in synthesis, the gate split and the ECO in two passes; the
+  rebuilt top's sign-off and own checks.
