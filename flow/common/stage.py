@@ -21,6 +21,8 @@ IGNORED = {
     "DESIGN_CONFIG", "DESIGN_DIR", "MAKEFILE_LIST", "TILE_DIR", "CURDIR",
     # The names of every variable, so a setting of one stage would move all
     "UNSET_VARIABLES_NAMES",
+    # The make variable that sets NUM_CORES, which is counted
+    "NLPC_TOP_CORES",
 }
 
 # The project's own settings and the one stage that reads each. Settings
@@ -51,6 +53,11 @@ OWN_STAGES.update({name: ("eco1", "eco2") for name in (
     "NLPC_ECO_SHIFT_HOLD_MARGIN_PS", "NLPC_ECO_ENABLE_TRUNK_BUFFER",
     "NLPC_ECO_ENABLE_GROUP_BUFFER", "NLPC_ECO_ENABLE_REPEAT_UM", "NLPC_ECO_ENABLE_GROUP_UM",
     "NLPC_ECO_STEPS", "NLPC_ECO_INPUT", "NLPC_ECO_OUTPUT")})
+
+# The final stage's threshold-voltage swaps
+OWN_STAGES.update({name: "final" for name in (
+    "NLPC_VT_DATABASE", "NLPC_VT_SPEF", "NLPC_VT_SLEW_LIMIT_PS", "NLPC_VT_SLEW_MARGIN_PS",
+    "NLPC_VT_SKEW_LIMIT_PS", "NLPC_VT_SKEW_MARGIN_PS")})
 
 SOURCED = re.compile(r"flow/common/[\w.]+")
 

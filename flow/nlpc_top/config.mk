@@ -208,6 +208,24 @@ export NLPC_ECO_ENABLE_GROUP_UM     = 30
 export NLPC_ECO_MAX_WIRE_UM         = 100
 
 # ----------------------------------------------------------------------------
+# Threshold-voltage swaps
+# ----------------------------------------------------------------------------
+
+# In the final stage, on the filled database (flow/nlpc_top/vt.tcl): a
+# driver whose load pin is over the slew limit less the margin at the slow
+# corner, and clock buffers above port registers that lag the mean clock
+# arrival by more than the port-skew limit less the margin, become the same
+# cell of a faster flavor. The limits are sign-off's: the cells' Liberty
+# maximum transition of 320 ps, and 5% of clk's period for port skew. That
+# stage, and what reads its database, load SLVT beside LVT and RVT (top.mk).
+export NLPC_VT_DATABASE       = 6_1_fill.odb
+export NLPC_VT_SPEF           = 5_route_after.spef
+export NLPC_VT_SLEW_LIMIT_PS  = 320
+export NLPC_VT_SLEW_MARGIN_PS = 10
+export NLPC_VT_SKEW_LIMIT_PS  = 50
+export NLPC_VT_SKEW_MARGIN_PS = 10
+
+# ----------------------------------------------------------------------------
 # Final report
 # ----------------------------------------------------------------------------
 

@@ -129,19 +129,25 @@ top-eco: top-eco1
 	  run RUN_SCRIPT=$(NLPC_TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco2 \
 	  --extra $(NLPC_TOP_FLOW)/eco.tcl
 
-# Fill, final report and GDS. The tile's GDS joins the merge here alone: the
-# platform adds it to GDS_FILES, which every stage's inputs would count.
+# Fill, threshold-voltage swaps, final report and GDS. The tile's GDS joins
+# the merge here alone: the platform adds it to GDS_FILES, which every
+# stage's inputs would count. The swaps (flow/nlpc_top/vt.tcl) rewrite the
+# filled database in place, which this stage makes afresh from 5_route.odb
+# each time it runs; they may use SLVT, so this stage, and those that read
+# its database, load that flavor too.
 NLPC_TOP_TILE_GDS ?= $(NLPC_TOP_ROOT)/build/nlpc_tile/results/asap7/nlpc_tile/base/6_final.gds
+NLPC_TOP_FINAL_MAKE = $(NLPC_TOP_FLOW_MAKE) 'ASAP7_USE_VT=LVT RVT SLVT'
 
 .PHONY: top-final
 top-final: top-eco
 	@test -s $(NLPC_TOP_TILE_GDS) || { echo "top-final: no tile GDS at $(NLPC_TOP_TILE_GDS)"; exit 1; }
 	python3 $(NLPC_TOP_ROOT)/flow/common/stage.py --root $(NLPC_TOP_ROOT) --flow-home $(FLOW_HOME) \
-	  --make "$(NLPC_TOP_FLOW_MAKE) ADDITIONAL_GDS=$(NLPC_TOP_TILE_GDS)" \
+	  --make "$(NLPC_TOP_FINAL_MAKE) ADDITIONAL_GDS=$(NLPC_TOP_TILE_GDS) \
+	          RUN_SCRIPT=$(NLPC_TOP_FLOW)/vt.tcl RUN_LOG_NAME_STEM=6_1_vt" \
 	  --stage final --stamp $(NLPC_TOP_STAMPS)/final \
 	  --previous $(NLPC_TOP_STAMPS)/eco2 --output $(NLPC_TOP_RESULTS)/6_final.gds \
-	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
-	  --extra $(NLPC_TOP_TILE_GDS)
+	  do-6_1_fill do-6_1_fill.sdc run do-6_final.sdc do-6_report do-gds \
+	  --extra $(NLPC_TOP_TILE_GDS) $(NLPC_TOP_FLOW)/vt.tcl
 
 # Views for integration: both levels' GDS, LEF, netlists and parasitics,
 # the tile's Liberty, the top's pin order and the flat timing reports
@@ -151,7 +157,7 @@ NLPC_TILE_RESULTS = $(NLPC_TOP_ROOT)/build/nlpc_tile/results/asap7/nlpc_tile/bas
 .PHONY: handoff
 handoff: top-final
 	@rm -rf $(NLPC_HANDOFF) && mkdir -p $(NLPC_HANDOFF)
-	HANDOFF_DIR=$(NLPC_HANDOFF) $(NLPC_TOP_FLOW_MAKE) run RUN_SCRIPT=$(NLPC_TOP_FLOW)/handoff.tcl \
+	HANDOFF_DIR=$(NLPC_HANDOFF) $(NLPC_TOP_FINAL_MAKE) run RUN_SCRIPT=$(NLPC_TOP_FLOW)/handoff.tcl \
 	  RUN_LOG_NAME_STEM=7_handoff > $(NLPC_TOP_WORK)/handoff.log 2>&1 || { tail -20 $(NLPC_TOP_WORK)/handoff.log; exit 1; }
 	cp $(NLPC_TOP_RESULTS)/6_final.gds $(NLPC_HANDOFF)/nlpc_top.gds
 	cp $(NLPC_TOP_RESULTS)/6_final.v $(NLPC_HANDOFF)/nlpc_top.v
@@ -175,7 +181,7 @@ handoff: top-final
 top-picture: top-final
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(NLPC_TOP_RESULTS)/6_final.odb \
 	  PICTURE_FILE=$(NLPC_TOP_WORK)/top_routed.png PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" \
-	  $(NLPC_TOP_FLOW_MAKE) run RUN_SCRIPT=$(NLPC_TOP_ROOT)/flow/nlpc_tile/picture.tcl \
+	  $(NLPC_TOP_FINAL_MAKE) run RUN_SCRIPT=$(NLPC_TOP_ROOT)/flow/nlpc_tile/picture.tcl \
 	  RUN_LOG_NAME_STEM=picture OR_ARGS=-gui > $(NLPC_TOP_WORK)/picture.log 2>&1
 	@test -s $(NLPC_TOP_WORK)/top_routed.png
 
