@@ -125,6 +125,16 @@ after the stage named. Cells are logic cells (no taps or fill).
      - 0
      - 25,194
      - 142,899 (die)
+   * - 011
+     - ``nlpc_top``
+     - threshold-voltage swaps in the final stage, SIGNOFF PASS
+     - +16.3
+     - 0
+     - +13.9 (FF)
+     - 0
+     - 0
+     - 25,194
+     - 142,899 (die)
 
 2. Records
 ==========
@@ -150,3 +160,5 @@ after the stage named. Cells are logic cells (no taps or fill).
   ``in_valid`` enable tree, the ECO's repairs on global-route parasitics and
   hold in both modes; the trials, the tap cells, and the sign-off of the
   top with setup and hold met.
+* ``011-top-vt-swaps.rst``: same-footprint threshold-voltage swaps for the
+  last slew pin and the late port registers, and the top's SIGNOFF PASS.

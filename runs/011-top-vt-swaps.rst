@@ -1,0 +1,146 @@
+=========================================================
+011 Top: Threshold-Voltage Swaps for the Last Two Misses
+=========================================================
+
+1. Causes read from run record 010
+==================================
+
+Run record 010 left the top with two misses at SS, both read from sign-off's
+timing of the routed databases in an OpenROAD session on the same
+extraction (``6_final.spef``):
+
+- Port skew, 53.7 ps (limit 50 ps): the input capture's ``swap`` and
+  ``marker_dropped`` registers hang on the leaf
+  ``clknet_4_11__leaf_clk_regs``, where an earlier pass had put two delay
+  buffers (``clock_delay_162`` and ``clock_delay_310``, BUFx4, 40 and
+  41 ps at SS) while the leaf ran early, and the slew step of the second
+  pass then added the group buffer ``eco_clock_group_6`` (BUFx16f, 29 ps).
+  The leaf's five registers lag the mean clock arrival by 52.8 to 53.7 ps
+  at SS and 37.0 ps at FF; the earliest port registers (the output
+  capture's ``out_data``) lead it by 46.1 ps.
+- Slew, one pin: ``place4694/A``, 324.9 ps against the cells' Liberty limit
+  of 320 ps, at the end of an 83 um net that the output capture's
+  ``_0969_`` (INVx1, RVT) drives.
+
+Any further ECO pass routes every net again and moves setup, hold and slew
+by up to about 30 ps (run record 010), which is more than either miss.
+
+2. Change (``flow/nlpc_top/vt.tcl``)
+====================================
+
+The final stage now swaps cells for the same cell of a faster threshold
+voltage (RVT to LVT, LVT to SLVT) on the filled database. The flavors of an
+ASAP7 cell share outline and pins, so no cell or wire moves, and the
+parasitics stay those of the routed block. The stage:
+
+- reads the parasitics that the second ECO pass extracted from these same
+  wires (``5_route_after.spef``);
+- swaps the driver of every pin over 310 ps of slew at SS (320 ps less a
+  10 ps margin);
+- for each port register of ``clk`` that lags the mean clock arrival by
+  more than 40 ps (50 ps less 10) at SS or FF, swaps the clock buffers above
+  it, nearest first, one at a time, skipping any buffer with a port
+  register under it that leads the mean, and taking a swap back if a port
+  register under it would then lead by more than 40 ps;
+- stops with an error if setup or hold (functional, and both modes as the
+  ECO's hold step times them) is negative afterwards, or if any cell moved
+  or was added, and lists its swaps in ``6_1_vt_swaps.txt``.
+
+The top's earlier stages place LVT and RVT only; the final stage, and the
+hand-off and picture targets that read its database, load SLVT as well
+(``NLPC_TOP_FINAL_MAKE`` in ``flow/nlpc_top/top.mk``), and the stage adds
+the SLVT abstract to the database before swapping.
+
+A first run extracted the block in the stage itself. Its timing was the
+same, but extraction rewrites the wires it reads: the database written after
+it had lost the routing's patches (the final DEF held 3 ``RECT`` patches
+where the previous one held 34,063). That run was not signed off; the stage
+reads the ECO's extraction instead, and the final DEF again holds 34,063
+patches.
+
+The stage ran alone (``make -o top-eco top-final``, 6.7 minutes) on the
+second ECO pass's database of run record 010. Its log:
+
+==================================== ================== ==================
+Step                                 Before             After
+==================================== ================== ==================
+Slew over 310 ps, SS                 1 pin (324.9 ps)   none
+Port registers against the mean, SS  -46.1 to +53.7 ps  -46.1 to +39.7 ps
+Port registers against the mean, FF  -16.0 to +37.0 ps  -16.0 to +32.6 ps
+Worst setup / hold, functional       +16.3 / +13.9 ps   +16.3 / +13.9 ps
+Worst hold, both modes               n/a                +13.9 ps
+==================================== ================== ==================
+
+Swaps: ``u_output_capture/_0969_`` INVx1 RVT to LVT (slew);
+``eco_clock_group_6`` BUFx16f LVT to SLVT and ``clock_delay_310_clock_delay_162_net``
+BUFx4 LVT to SLVT (port skew). No cell moved.
+
+3. Stage stamps
+===============
+
+``flow/common/stage.py`` now leaves ``NLPC_TOP_CORES`` out of a stage's
+inputs: it is the make variable behind ``NUM_CORES``, which is counted. In
+this work folder the stamps of the place, tree, global-route and route
+stages were written with that variable and the place stamp is missing (a
+place run begun after the synthesis and floorplan stages ran again was
+stopped), so a plain ``make top-final`` here would run the top again from
+placement. The final stage was therefore run with ``-o top-eco``; the
+databases before it are those of run record 010.
+
+4. Sign-off
+===========
+
+The full sign-off run on these databases (commit 9a3e539's flow, with the
+pending rows of port skew, slew and record taken out, and ``--record``)
+ended in SIGNOFF PASS: 29 checks pass, and frozen, antenna, rebuilt,
+faults and record have nothing to judge (record: its 18 figures were
+written to ``runs/signoff.csv``). A run of slack, clocks and electrical
+alone, in its own output folder, had passed before it.
+
+==================================== ========================================
+Check                                Result
+==================================== ========================================
+Setup, func, SS / TT / FF            +16.3 / +172.1 / +245.0 ps
+Setup, shift, SS / TT / FF           +788.1 / +857.5 / +891.8 ps
+Hold, func and shift, SS / TT / FF   +30.8 / +23.4 / +13.9 ps
+Port skew of clk, SS / TT / FF       46.1 ps (the output capture's
+                                     ``out_data[586]``, ahead of the mean) /
+                                     35.6 / 32.6 ps; at most 50
+Clock-pin slew, TT                   35.2 ps (at most 60)
+Slew, SS / TT / FF                   309.7 / 228.9 / 188.7 ps at most
+                                     (``u_output_capture/place6334/A``);
+                                     at most 320
+IR drop, VDD / VSS                   1.323% / 1.393% (at most 2.5%)
+DRC, LVS                             0 violations of 258 rules; 0 shorts,
+                                     0 of 25,939 nets open, every well
+                                     tapped
+Routing                              0 router violations, nothing above M7
+                                     (signals) or M9 (supplies)
+Power                                232.8 mW (workload, TT)
+Size                                 9,312 cells by sign-off's count
+                                     (buffers and ties aside)
+==================================== ========================================
+
+Own checks on these databases:
+
+==================================== ========================================
+Check                                Result
+==================================== ========================================
+Flat timing, func, SS / FF           setup +16.3 ps, hold +25.9 / +5.9 ps
+Flat timing, shift, SS / FF          setup +788.1 ps, hold +25.9 / +5.9 ps
+IR drop plus tile                    VDD 1.660%, VSS 1.722% (at most 3%)
+Four-state reset, routed netlists    4STATE PASS
+SLVT share, top                      0.0% (2 of 25,211 cells)
+Scan shift, routed netlists          SCAN PASS on the tile chain; the 19
+                                     top chains' simulation had not
+                                     finished when this record was written
+==================================== ========================================
+
+5. Margins left
+===============
+
+The swaps close the misses without margin to spare elsewhere: the earliest
+port registers lead the mean by 46.1 ps at SS (3.9 ps inside the limit),
+the worst slew is 309.7 ps (10.3 ps inside), and setup at SS is +16.3 ps.
+Any later ECO pass that routes the block again can move each of these by
+more than its margin (run record 010).

@@ -17,14 +17,14 @@ top is in `doc/images/nlpc_top_placed.png` and the routed tile in
 
 ## Status
 
-The tile is signed off. The top level is routed to GDS and meets setup and
-hold in both modes at every corner, but is **not signed off**: port skew
-misses by 3.7 ps at SS on two registers and one pin misses the slew limit
-by 4.9 ps at SS (run record 010). So the block as a whole is not signed
-off. The RTL is frozen at 4e06a93. Top figures come from the databases
-written by the flow of commit 78cbecd (route stage of 4f10297, both ECO
-passes and the final stage of 78cbecd; 2026-12-25 12:40) and the sign-off
-run on them; tile figures from run record 005, repeated at 41902bb.
+Both levels are signed off: the tile (run record 005, repeated at 41902bb)
+and the top (run record 011), each with SIGNOFF PASS from the full run of
+the sign-off command in both modes at every corner. The RTL is frozen at
+4e06a93. Top figures come from the databases written by the flow of commit
+9a3e539 (route stage of 4f10297, both ECO passes of 78cbecd as in run
+record 010, and the final stage of 9a3e539 with its threshold-voltage
+swaps; 2026-12-25 14:44) and the sign-off run on them; tile figures from
+run record 005, repeated at 41902bb.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -32,45 +32,38 @@ run on them; tile figures from run record 005, repeated at 41902bb.
 | Latency | constant, at most 12 cycles | 9 | bench, workload run |
 | Pair count | 14 to 28, nearest 413,000 cells | 17 | run record 001 |
 | Tile cells | about 25,000 | 24,951 synthesized, 25,144 routed | run record 004 |
-| Top cells | about 13,000 | 25,194 placed (9,472 synthesized; hold, clock balance, leaf clock gates and ECO buffers) | top sign-off, run record 010 |
+| Top cells | about 13,000 | 25,194 placed (9,472 synthesized; hold, clock balance, leaf clock gates and ECO buffers) | top sign-off, run record 011 |
 | Total cells | about 413,000 | 427,498 placed (16 x 25,144 + 25,194); 382,992 logic cells by the sign-off count | run records 004, 010 |
 | Tile utilization | 58% | 58.1% placed, 60.1% final | run record 004 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +24.6 ps SS, hold +4.4 ps FF, IR 0.34%) | run record 005, repeated at 41902bb |
 | Die aspect | 2:1 | 2.0000 (534.6 x 267.3 um) | top sign-off, goals |
-| Top setup, func, SS / TT / FF | met | +16.3 / +174.4 / +245.0 ps | top sign-off, run record 010 |
-| Top setup, shift, SS / TT / FF | met | +788.1 / +857.5 / +891.8 ps | top sign-off, run record 010 |
-| Top hold, func and shift, SS / TT / FF | met | +30.8 / +23.4 / +13.9 ps | top sign-off, run record 010 |
-| Top port skew | at most 50 ps | 53.7 ps at SS (2 of 900 registers), 43.9 ps TT, 37.0 ps FF | top sign-off, run record 010 |
-| Top clock-pin slew | at most 60 ps at TT | 35.2 ps | top sign-off, run record 010 |
-| Top slew | at most 320 ps | 1 pin over at SS (324.9 ps); TT and FF met | top sign-off, run record 010 |
-| Top DRC, LVS, routing, placement, crossings, equivalence, gate simulation, mutants | pass | pass (0 DRC, 0 router violations, every well tapped) | top sign-off |
-| Top IR drop | 2.5% per rail | VDD 1.322%, VSS 1.393% | top sign-off |
-| SLVT share | at most 25% per level | top 0.0% (of 25,211 cells), tile 0.2% | `scripts/slvt_share.py` on the routed databases |
+| Top setup, func, SS / TT / FF | met | +16.3 / +172.1 / +245.0 ps | top sign-off, run record 011 |
+| Top setup, shift, SS / TT / FF | met | +788.1 / +857.5 / +891.8 ps | top sign-off, run record 011 |
+| Top hold, func and shift, SS / TT / FF | met | +30.8 / +23.4 / +13.9 ps | top sign-off, run record 011 |
+| Top port skew | at most 50 ps | 46.1 ps at SS (the output capture's earliest registers), 35.6 ps TT, 32.6 ps FF | top sign-off, run record 011 |
+| Top clock-pin slew | at most 60 ps at TT | 35.2 ps | top sign-off, run record 011 |
+| Top slew | at most 320 ps | 309.7 ps at SS at most (`u_output_capture/place6334/A`), 228.9 ps TT, 188.7 ps FF | top sign-off, run record 011 |
+| Top DRC, LVS, routing, placement, crossings, equivalence, gate simulation, mutants | pass | pass (0 DRC of 258 rules, 0 router violations, 0 opens, every well tapped) | top sign-off, run record 011 |
+| Top IR drop | 2.5% per rail | VDD 1.323%, VSS 1.393% | top sign-off, run record 011 |
+| SLVT share | at most 25% per level | top 0.0% (2 of 25,211 cells), tile 0.2% | `scripts/slvt_share.py` on the routed databases |
 | IR drop, top plus tile | 3% per rail | VDD 1.660%, VSS 1.722% | `make check-ir-sum` |
-| Flat timing, SS and FF | met | setup +16.3 ps SS; hold +5.9 ps FF (func and shift) | `make flat-timing`, run record 010 |
-| Four-state reset, scan shift on routed netlists | pass | 4STATE PASS; scan shift: SCAN PASS on the tile chain, the 19 top chains not finished (not counted) | `scripts/four_state.sh`, `scripts/scan_shift.sh`, run record 010 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks pass; with the pending list of this commit, slack passes and clocks, electrical and record are open, none failing | full run and a run of those four checks, run record 010 |
+| Flat timing, SS and FF | met | setup +16.3 ps SS; hold +5.9 ps FF (func and shift) | `make flat-timing`, run record 011 |
+| Four-state reset, scan shift on routed netlists | pass | 4STATE PASS; scan shift: SCAN PASS on the tile chain, the 19 top chains not finished at this commit | `scripts/four_state.sh`, `scripts/scan_shift.sh`, run record 011 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, 5 with nothing to judge; figures recorded in `runs/signoff.csv` | full run with `--record`, run record 011 |
 
 ## Open items
 
-- Top port skew at SS, 53.7 ps against 50 ps: the input capture's `swap`
-  and `marker_dropped` registers sit behind a clock group buffer that the
-  ECO's slew step added, and stay late even with that buffer at BUFx16f.
-  Taking the buffer out brought them to 33.6 ps in a trial pass, whose
-  setup then fell to -21.9 ps once the block was routed again, so it was
-  not adopted (run record 010).
-- Top slew at SS, one pin (`place4694/A`, 324.9 ps against 320 ps), on a
-  data net routed again after its repair.
-- Both misses come from the ECO routing every net again in each pass
-  (routing only the changed nets did not converge, run record 009): each
-  pass moves setup, hold and slew by up to about 30 ps from what it
-  repaired against. A pass that keeps the unchanged nets' wires would let
-  the last small repairs hold.
-- The scan shift simulation of the 19 top chains on these routed netlists
-  had not finished after 70 minutes (it shared the machine with other runs)
-  and was stopped; only the tile chain's result (SCAN PASS) stands for
-  these databases. The top chains passed on the routed netlists of run
-  record 009.
+- Small margins at the top: the earliest port registers lead the mean
+  clock arrival by 46.1 ps at SS (limit 50 ps), the worst slew is 309.7 ps
+  (limit 320 ps) and setup at SS is +16.3 ps. The last two misses of run
+  record 010 were closed by threshold-voltage swaps in the final stage,
+  which move no cell or wire; an ECO pass that routes the block again moves
+  setup, hold and slew by up to about 30 ps (run record 010), more than
+  these margins.
+- The scan shift simulation of the 19 top chains on the netlists of run
+  record 011 has not finished at this commit; on them only the tile chain
+  has passed (SCAN PASS). The top chains passed on the routed netlists of
+  run record 009.
 - The flow times `scan_en` and `test_mode` at 1 ns (its reports show
   -889.9 ps of setup on those nets) so that it buffers them; a budget at
   the shift period would let the flow's repair work on the real paths.
@@ -78,6 +71,12 @@ run on them; tile figures from run record 005, repeated at 41902bb.
   buffers of the global-route stage and of the ECO (3,113 in its second
   pass), clock balance and delay buffers, 168 leaf clock gates, and slew
   and length buffers.
+- In the build folder of these figures, the top's stage stamps from
+  placement to routing were written with a thread-count variable that
+  `flow/common/stage.py` no longer counts, and the place stamp is missing,
+  so a plain `make top-final` there would run the top again from placement; the
+  final stage of run record 011 ran alone (`make -o top-eco top-final`).
+  A build from an empty folder runs every stage.
 - One mutant survives: `scan_en` stuck at 0 in the top's test enable, which
   shows only in a state the specification leaves undefined (run record
   007).
@@ -112,8 +111,9 @@ ImageMagick and Python 3.
 ## Build and test
 
 `make tile-final tile-views` builds the tile to GDS and writes its views,
-`make top-final` builds the top to GDS (through `make top-route` and the
-two ECO passes of `make top-eco` on the extracted routed database), and
+`make top-final` builds the top to GDS (through `make top-route`, the
+two ECO passes of `make top-eco` on the extracted routed database, and
+same-footprint threshold-voltage swaps in the final stage), and
 `make handoff` collects the
 hand-off views in `build/handoff`. `make signoff` rebuilds every level from
 a clean checkout and runs the sign-off command and the project's own checks
