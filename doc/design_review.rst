@@ -144,3 +144,43 @@ test, and the outcome is recorded.
      - ``test=fabric_reset`` (``hresetn`` held for its minimum length from
        each cycle of a transfer, then reads two ``hclk`` cycles after
        release); ``test=reset_min`` (minimum lengths from random starts)
+
+3. Layout outcomes
+==================
+
+The findings whose runs need a layout, with what the routed databases of run
+record 011 gave (both levels signed off).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - No.
+     - Run
+     - Outcome
+   * - R5
+     - Flat timing of the top with its 16 routed tiles (netlists and
+       parasitics of both levels), SS and FF, ``func`` and ``shift``
+       (``make flat-timing``)
+     - Met: setup +16.3 ps at SS, hold +5.9 ps at FF in both modes. The
+       top's own check against the tile's Liberty reads +13.9 ps of hold at
+       FF, 8 ps better than flat timing, as the finding expected; the flat
+       figure is the one that counts.
+   * - R6
+     - ``signoff`` ir at both levels, bumps as points along the M9 straps
+       under each pad; ``make check-ir-sum``
+     - Top 1.323% (VDD) and 1.393% (VSS), tile 0.337% and 0.329%; sums
+       1.660% and 1.722% against 3%.
+   * - R7
+     - Trial placements of both levels (run records 002 and 006) and the
+       floorplan check
+     - Tile 55.188 x 105.84 um at 17 pairs (58.1% placed utilization), die
+       534.6 x 267.3 um, channels 8.3 and 10.3 um (at most 12 um).
+   * - R8
+     - Timing of the reset distribution on the routed top: the 16 tiles'
+       ``rst_n`` pins, driven by the reset stage beside each tile
+       (OpenROAD session on the final database and its extraction);
+       ``test=reset_min``
+     - Met: setup +323.8 ps at SS (lane 8) and hold +30.1 ps at FF
+       (lane 1) at the tile pins; ``test=reset_min`` passes in sign-off's
+       bench runs (seeds 3 to 5).
