@@ -122,8 +122,8 @@ when the content of their inputs changes. `build/` may be a link to a cache
 folder. `signoff run signoff/nlpc_top.toml -D top_work=FOLDER` judges a
 top built in another work folder.
 
-The test command, which CI runs (9 minutes 11 seconds, 6 passed and 0
-failed, on a fresh clone of 1daf403 with an empty HOME, beside other runs):
+The test command, which CI runs (8 minutes 45 seconds, 6 passed and 0
+failed, on a fresh clone of b042cb6 with an empty HOME, beside other runs):
 
 ```
 make ci
