@@ -131,9 +131,12 @@ Flat timing, shift, SS / FF          setup +788.1 ps, hold +25.9 / +5.9 ps
 IR drop plus tile                    VDD 1.660%, VSS 1.722% (at most 3%)
 Four-state reset, routed netlists    4STATE PASS
 SLVT share, top                      0.0% (2 of 25,211 cells)
-Scan shift, routed netlists          SCAN PASS on the tile chain; the 19
-                                     top chains' simulation had not
-                                     finished when this record was written
+Scan shift, routed netlists          SCAN PASS: the tile chain, and the
+                                     19 top chains (16 through the tiles,
+                                     1,530 stages each; 1,946, 2,190 and
+                                     95 of the top's own), 0 wrong bits;
+                                     77 minutes of Icarus beside
+                                     other runs
 ==================================== ========================================
 
 5. Margins left

@@ -48,7 +48,7 @@ run record 005, repeated at 41902bb.
 | SLVT share | at most 25% per level | top 0.0% (2 of 25,211 cells), tile 0.2% | `scripts/slvt_share.py` on the routed databases |
 | IR drop, top plus tile | 3% per rail | VDD 1.660%, VSS 1.722% | `make check-ir-sum` |
 | Flat timing, SS and FF | met | setup +16.3 ps SS; hold +5.9 ps FF (func and shift) | `make flat-timing`, run record 011 |
-| Four-state reset, scan shift on routed netlists | pass | 4STATE PASS; scan shift: SCAN PASS on the tile chain, the 19 top chains not finished at this commit | `scripts/four_state.sh`, `scripts/scan_shift.sh`, run record 011 |
+| Four-state reset, scan shift on routed netlists | pass | 4STATE PASS; SCAN PASS through the tile chain and all 19 top chains (0 wrong bits) | `scripts/four_state.sh`, `scripts/scan_shift.sh`, run record 011 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, 5 with nothing to judge; figures recorded in `runs/signoff.csv` | full run with `--record`, run record 011 |
 
 ## Open items
@@ -60,10 +60,6 @@ run record 005, repeated at 41902bb.
   which move no cell or wire; an ECO pass that routes the block again moves
   setup, hold and slew by up to about 30 ps (run record 010), more than
   these margins.
-- The scan shift simulation of the 19 top chains on the netlists of run
-  record 011 has not finished at this commit; on them only the tile chain
-  has passed (SCAN PASS). The top chains passed on the routed netlists of
-  run record 009.
 - The flow times `scan_en` and `test_mode` at 1 ns (its reports show
   -889.9 ps of setup on those nets) so that it buffers them; a budget at
   the shift period would let the flow's repair work on the real paths.
