@@ -224,4 +224,6 @@ signoff: tile-final tile-views
 	$(MAKE) top-final top-bumps
 	git diff --exit-code signoff/nlpc_top.power.toml
 	signoff run signoff/nlpc_top.toml --out build/signoff/nlpc_top
-	$(MAKE) check-four-state check-scan check-ir-sum flat-timing handoff
+	# -k: every own check and the hand-off run, and make fails at the end
+	# if any check failed
+	$(MAKE) -k check-four-state check-scan check-ir-sum flat-timing handoff

@@ -162,10 +162,13 @@ record 011 gave (both levels signed off).
      - Flat timing of the top with its 16 routed tiles (netlists and
        parasitics of both levels), SS and FF, ``func`` and ``shift``
        (``make flat-timing``)
-     - Met: setup +16.3 ps at SS, hold +5.9 ps at FF in both modes. The
+     - Setup +16.3 ps at SS, hold +5.9 ps at FF in both modes, met. The
        top's own check against the tile's Liberty reads +13.9 ps of hold at
        FF, 8 ps better than flat timing, as the finding expected; the flat
-       figure is the one that counts.
+       figure is the one that counts. The fix's aim that top and tile
+       registers on crossing paths agree within 30 ps is not met: pairs are
+       up to 64.3 ps apart at SS, though their means agree within 10.1 ps
+       (run record 011, section 6).
    * - R6
      - ``signoff`` ir at both levels, bumps as points along the M9 straps
        under each pad; ``make check-ir-sum``

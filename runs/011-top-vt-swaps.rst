@@ -126,8 +126,11 @@ Own checks on these databases:
 ==================================== ========================================
 Check                                Result
 ==================================== ========================================
-Flat timing, func, SS / FF           setup +16.3 ps, hold +25.9 / +5.9 ps
-Flat timing, shift, SS / FF          setup +788.1 ps, hold +25.9 / +5.9 ps
+Flat timing, func, SS / FF           setup +16.3 ps, hold +25.9 / +5.9 ps;
+                                     crossing skew 64.3 / 48.1 ps (at most
+                                     30, not met; section 6)
+Flat timing, shift, SS / FF          setup +788.1 ps, hold +25.9 / +5.9 ps;
+                                     crossing skew 64.3 / 48.1 ps
 IR drop plus tile                    VDD 1.660%, VSS 1.722% (at most 3%)
 Four-state reset, routed netlists    4STATE PASS
 SLVT share, top                      0.0% (2 of 25,211 cells)
@@ -147,3 +150,51 @@ port registers lead the mean by 46.1 ps at SS (3.9 ps inside the limit),
 the worst slew is 309.7 ps (10.3 ps inside), and setup at SS is +16.3 ps.
 Any later ECO pass that routes the block again can move each of these by
 more than its margin (run record 010).
+
+6. Clock skew across the tile boundary
+======================================
+
+The specification balances the top's tree to the routed tile's insertion
+delay so that top registers on the crossing paths and tile registers agree
+within 30 ps. Nothing had measured that figure, so the flat timing
+(``scripts/flat_timing.tcl``) now does, in each of its sessions: every
+register that a path across the tile boundary ends on is paired with the
+register that starts its worst setup path, and the skew is the capture
+register's clock arrival less the launch register's (each the mean of early
+and late arrival at that corner); clock-gate enables (112 into the tiles)
+are left out. A pair over ``FLAT_CROSS_SKEW_PS`` (30 ps) fails the run. On
+the databases of this record, the first time it ran:
+
+=========================== =============== ===============
+Pairs (func)                SS              FF
+=========================== =============== ===============
+Top to tile, 7,760          -39.2 to +64.3  -26.2 to +48.1
+                            ps, mean +6.6   ps, mean +7.3
+Tile to top, 640            -58.1 to +19.6  -27.5 to +11.7
+                            ps, mean -10.1  ps, mean -8.3
+=========================== =============== ===============
+
+So the tree is balanced to the tile on average (means within 10.1 ps), but
+single pairs are up to 64.3 ps apart, and the target is not met; the flat
+timing now fails on it (``make flat-timing`` exits non-zero), while setup
+and hold across the boundary are met (top to tile: +142.2 ps setup at SS,
++5.9 ps hold at FF; tile to top: +491.2 ps and +9.8 ps). What sets the
+spread, as read from the pairs and sign-off's clock arrivals:
+
+- inside the tile, registers see the clock from 238.7 to 281.2 ps at SS
+  (42.5 ps, sign-off of the tile); the latest are the coefficient shadow
+  registers behind the tile's clock gates, which the worst pair reaches
+  from lane 3's ``coef_data[22]`` (+64.3 ps);
+- at the top, the port registers lie from -46.1 to +39.7 ps of the mean;
+  the output capture's registers are the earliest, and take the worst
+  pair from lane 15's ``res_data[1]`` (-58.1 ps);
+- a lane's ``rst_n`` register feeds every register of its tile, so its
+  pairs span the tile's whole spread (-39.2 ps to the earliest).
+
+Threshold-voltage swaps cannot close this: a swap on one clock buffer moved
+its registers by 5.9 and 8.1 ps at SS in section 2, and the worst pairs need
+28 to 34 ps. It needs
+the tree stage to set the arrival of each group of crossing registers
+against its partners in the tile (the coefficient registers later, the
+output capture later) and the route and ECO stages again; no such attempt
+has been made, and the target stays open in ``signoff/pending``.

@@ -16,7 +16,7 @@ proc finish {} {
   global mode corner out failures figures
   set line [format "FLAT %-5s %-4s" $mode $corner]
   foreach key {setup_ps setup_tns_ps setup_violators hold_ps hold_tns_ps hold_violators
-               out_setup_ps out_hold_ps back_setup_ps back_hold_ps
+               out_setup_ps out_hold_ps back_setup_ps back_hold_ps cross_skew_ps
                untimed unannotated} {
     if {[info exists figures($key)]} {
       append line " $key=$figures($key)"
@@ -639,6 +639,95 @@ foreach way {out back} pins [list $tile_inputs $tile_outputs] {
   }
 }
 close $boundary
+
+# ----------------------------------------------------------------------------
+# Clock skew across the tile boundary
+# ----------------------------------------------------------------------------
+
+# The specification balances the top's tree to the tile's insertion delay so
+# that top registers on the crossing paths and tile registers agree within
+# FLAT_CROSS_SKEW_PS (30 ps). Each register that a crossing path ends on is
+# paired with the register that starts its worst setup path; the skew is
+# the capture register's clock arrival less the launch register's, each the
+# mean of its early and late arrival at this corner.
+proc clock_arrival {pin} {
+  global arrival_cache
+  set name [get_full_name $pin]
+  if {![info exists arrival_cache($name)]} {
+    set sum 0.0
+    foreach side {min max} {
+      set path [find_timing_paths -rise_to $pin -unconstrained -path_delay $side]
+      if {$path eq ""} {
+        stop "no clock arrival at $name"
+      }
+      set sum [expr {$sum + [$path data_arrival_time]}]
+    }
+    set arrival_cache($name) [expr {[sta::time_sta_ui $sum] / 2.0}]
+  }
+  return $arrival_cache($name)
+}
+set cross_limit [expr {[info exists ::env(FLAT_CROSS_SKEW_PS)] ? $::env(FLAT_CROSS_SKEW_PS) : 30}]
+set skew_file [open $out/crossing_skew.txt w]
+set cross_worst ""
+foreach way {out back} pins [list $tile_inputs $tile_outputs] {
+  # Pairs are collected first: each find_timing_paths frees the path ends
+  # of the one before, and the arrivals below call it again
+  set pairs {}
+  set gates 0
+  foreach path_end [find_timing_paths -path_delay max -through $pins -group_path_count 1000000 \
+                      -endpoint_path_count 1] {
+    set first [get_property $path_end startpoint]
+    set end   [get_property $path_end endpoint_clock_pin]
+    # Paths from an input port or to an output port have no register on
+    # that side
+    if {$end eq "" || [llength [get_ports -quiet [get_full_name $first]]]} {
+      continue
+    }
+    # A clock gate's enable check is no register pair
+    if {[string match ICG* [get_property [get_cells -of_objects $end] ref_name]]} {
+      incr gates
+      continue
+    }
+    lappend pairs [list [get_full_name [get_cells -of_objects $first]] [get_full_name $end]]
+  }
+  set count 0
+  set sum 0.0
+  set low ""
+  set high ""
+  foreach pair $pairs {
+    lassign $pair cell end_name
+    # The path starts at the launch register's output; its clock pin
+    set start [get_pins -quiet $cell/CLK]
+    if {$start eq ""} {
+      stop "no clock pin found on $cell, which starts a path across the tile boundary"
+    }
+    set skew [expr {[clock_arrival [get_pins $end_name]] - [clock_arrival $start]}]
+    incr count
+    set sum [expr {$sum + $skew}]
+    if {$low eq "" || $skew < [lindex $low 0]} {
+      set low [list $skew $cell/CLK $end_name]
+    }
+    if {$high eq "" || $skew > [lindex $high 0]} {
+      set high [list $skew $cell/CLK $end_name]
+    }
+  }
+  if {!$count} {
+    stop "no register pair crosses the tile boundary ($way)"
+  }
+  foreach entry [list $low $high] {
+    puts $skew_file [format "%-4s %8s ps  %s -> %s" $way [rounded [lindex $entry 0]] {*}[lrange $entry 1 2]]
+    if {$cross_worst eq "" || abs([lindex $entry 0]) > abs([lindex $cross_worst 0])} {
+      set cross_worst $entry
+    }
+  }
+  puts $skew_file [format "%s: %d register pairs, mean skew %s ps; %d clock-gate enables left out" \
+    $way $count [rounded [expr {$sum / $count}]] $gates]
+}
+close $skew_file
+set figures(cross_skew_ps) [rounded [expr {abs([lindex $cross_worst 0])}]]
+if {$figures(cross_skew_ps) > $cross_limit} {
+  lappend failures "clock skew across the tile boundary $figures(cross_skew_ps) ps (limit $cross_limit ps)"
+}
 
 # ----------------------------------------------------------------------------
 # Verdict

@@ -73,8 +73,11 @@ flat-run-%:
 # ----------------------------------------------------------------------------
 
 # Every run must leave its summary and end cleanly. Setup counts at the slow
-# corner, hold at both (see scripts/flat_timing.tcl). An endpoint passes
-# the unconstrained check when some mode times it at that corner.
+# corner, hold at both, and the clock skew between the registers of each
+# path across the tile boundary (at most 30 ps, the specification's
+# balance of the top's tree to the tile) at both (see
+# scripts/flat_timing.tcl). An endpoint passes the unconstrained check when
+# some mode times it at that corner.
 flat-timing: flat-libraries
 	@$(MAKE) --no-print-directory -k -j$(FLAT_JOBS) $(addprefix flat-run-,$(FLAT_RUNS)) || true
 	@status=0; \

@@ -19,7 +19,12 @@ top is in `doc/images/nlpc_top_placed.png` and the routed tile in
 
 Both levels are signed off: the tile (run record 005, repeated at 41902bb)
 and the top (run record 011), each with SIGNOFF PASS from the full run of
-the sign-off command in both modes at every corner. The RTL is frozen at
+the sign-off command in both modes at every corner. One target of the
+specification that sign-off does not measure is **not met**: top and tile
+registers on the crossing paths are up to 64.3 ps apart in their clock
+arrival (at most 30 ps), though balanced on average and with setup and
+hold met across the boundary, so the project's flat-timing check fails
+(run record 011, section 6). The RTL is frozen at
 4e06a93. Top figures come from the databases written by the flow of commit
 9a3e539 (route stage of 4f10297, both ECO passes of 78cbecd as in run
 record 010, and the final stage of 9a3e539 with its threshold-voltage
@@ -48,11 +53,21 @@ run record 005, repeated at 41902bb.
 | SLVT share | at most 25% per level | top 0.0% (2 of 25,211 cells), tile 0.2% | `scripts/slvt_share.py` on the routed databases |
 | IR drop, top plus tile | 3% per rail | VDD 1.660%, VSS 1.722% | `make check-ir-sum` |
 | Flat timing, SS and FF | met | setup +16.3 ps SS; hold +5.9 ps FF (func and shift) | `make flat-timing`, run record 011 |
+| Clock skew of top and tile registers on crossing paths | at most 30 ps | **not met**: up to 64.3 ps at SS and 48.1 ps at FF (means +6.6 and -10.1 ps) | `make flat-timing`, run record 011 |
 | Four-state reset, scan shift on routed netlists | pass | 4STATE PASS; SCAN PASS through the tile chain and all 19 top chains (0 wrong bits) | `scripts/four_state.sh`, `scripts/scan_shift.sh`, run record 011 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, 5 with nothing to judge; figures recorded in `runs/signoff.csv` | full run with `--record`, run record 011 |
 
 ## Open items
 
+- Clock skew across the tile boundary: single pairs of a top register and
+  a tile register on a crossing path are up to 64.3 ps apart at SS (the
+  specification allows 30 ps), from lane 3's `coef_data` to the tile's
+  gated coefficient shadow registers and from lane 15's `res_data` to the
+  output capture. The tile's own registers spread over 42.5 ps and the
+  top's port registers over 85.8 ps at SS, while the means agree within
+  10.1 ps. Closing it needs the tree stage to place each group of crossing
+  registers against its partners in the tile, and the top's later stages
+  again; no attempt has been made yet (run record 011, section 6).
 - Small margins at the top: the earliest port registers lead the mean
   clock arrival by 46.1 ps at SS (limit 50 ps), the worst slew is 309.7 ps
   (limit 320 ps) and setup at SS is +16.3 ps. The last two misses of run
