@@ -198,3 +198,17 @@ the tree stage to set the arrival of each group of crossing registers
 against its partners in the tile (the coefficient registers later, the
 output capture later) and the route and ECO stages again; no such attempt
 has been made, and the target stays open in ``signoff/pending``.
+
+7. Rebuild from an empty folder
+===============================
+
+The top was built again from synthesis with ``make top-final`` in an empty
+work folder outside the build tree (``NLPC_TOP_WORK``), on the tile's views
+of the build folder, 8 threads, while the checks above ran beside it.
+Stage times: synthesis 0.7, floorplan 1.1, placement 7.5, tree 12.2, global
+route 62.9, route 14.9, ECO passes 22.9 and 15.7, final 4.4 minutes (about
+2.4 hours). Its final DEF and netlist are byte for byte those of the
+signed-off top, and its extraction differs only in the SPEF's date line; the
+databases of placement and the tree, and the detailed route's, are
+identical files too. So the committed flow gives the signed-off layout from
+an empty folder, whatever the stale stamps of section 3.

@@ -87,7 +87,8 @@ run record 005, repeated at 41902bb.
   `flow/common/stage.py` no longer counts, and the place stamp is missing,
   so a plain `make top-final` there would run the top again from placement; the
   final stage of run record 011 ran alone (`make -o top-eco top-final`).
-  A build from an empty folder runs every stage.
+  A rebuild of the top from synthesis in an empty folder gave the same
+  final DEF, netlist and parasitics (run record 011, section 7).
 - One mutant survives: `scan_en` stuck at 0 in the top's test enable, which
   shows only in a state the specification leaves undefined (run record
   007).
