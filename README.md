@@ -134,8 +134,8 @@ when the content of their inputs changes. `build/` may be a link to a cache
 folder. `signoff run signoff/nlpc_top.toml -D top_work=FOLDER` judges a
 top built in another work folder.
 
-The test command, which CI runs (8 minutes 45 seconds, 6 passed and 0
-failed, on a fresh clone of b042cb6 with an empty HOME, beside other runs):
+The test command, which CI runs (6 minutes 2 seconds, 6 passed and 0
+failed, on a fresh clone of af18cec with an empty HOME):
 
 ```
 make ci
