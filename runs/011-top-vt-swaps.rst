@@ -191,6 +191,30 @@ spread, as read from the pairs and sign-off's clock arrivals:
 - a lane's ``rst_n`` register feeds every register of its tile, so its
   pairs span the tile's whole spread (-39.2 ps to the earliest).
 
+By group of the top's registers (func, SS; a one-off session of the same
+script that also listed every pair, not committed):
+
+==================================== ======= ================== =========
+Top registers (way)                  Pairs   Skew, min / mean / Over 30
+                                             max (ps)           ps
+==================================== ======= ================== =========
+Lanes' ``coef_data`` (to the tile)   1,696   -13.6 / +26.4 /    684
+                                             +64.3
+Lanes' ``rst_n`` (to the tile)       1,831   -39.2 / -13.5 /    326
+                                             +62.2
+Lanes' ``win_data`` (to the tile)    4,224   -26.6 / +7.4 /     19
+                                             +42.0
+Lanes' ``win_valid``, ``win_swap``   9       -17.7 / up to      2
+                                             +19.9 / +61.1
+Output capture ``out_data`` (from    640     -58.1 / -10.1 /    42
+the tile)                                    +19.6
+==================================== ======= ================== =========
+
+The coefficient registers run about 26 ps ahead of their tile partners on
+average, which a later leaf for them would mostly take up; a lane's
+``rst_n`` register pairs with its tile's every register, so it can do no
+better than half the tile's own spread (about 21 ps) either way.
+
 Threshold-voltage swaps cannot close this: a swap on one clock buffer moved
 its registers by 5.9 and 8.1 ps at SS in section 2, and the worst pairs need
 28 to 34 ps. It needs
