@@ -104,7 +104,13 @@ tile-picture: tile-final
 	  RUN_LOG_NAME_STEM=picture OR_ARGS=-gui > $(TILE_WORK)/picture.log 2>&1
 	@test -s $(TILE_WORK)/tile_routed.png
 
-# Abstract and timing views for the top, one openroad session a corner
+# Abstract and timing views for the top, one openroad session a corner, and
+# the clock windows of the tile's ports for the top's ECO (flow/nlpc_tile/
+# views.tcl). The windows take the clock transition that the top's tree
+# gives the tiles' clock pins: 29.1 to 31.0 ps at the slow corner and
+# 15.5 ps at the fast one on the routed top of run record 011.
+TILE_WINDOW_SLEW_SLOW_PS ?= 30
+TILE_WINDOW_SLEW_FAST_PS ?= 15.5
 TILE_VIEWS = $(TILE_WORK)/views
 
 .PHONY: tile-views
@@ -112,13 +118,18 @@ tile-views: tile-final
 	@rm -rf $(TILE_VIEWS)
 	@mkdir -p $(TILE_VIEWS)
 	@for corner in slow typical fast; do \
+	  slew=""; \
+	  if [ $$corner = slow ]; then slew="VIEW_CLOCK_SLEW_PS=$(TILE_WINDOW_SLEW_SLOW_PS)"; fi; \
+	  if [ $$corner = fast ]; then slew="VIEW_CLOCK_SLEW_PS=$(TILE_WINDOW_SLEW_FAST_PS)"; fi; \
 	  $(TILE_MAKE) -s run RUN_SCRIPT=$(CURDIR)/flow/nlpc_tile/views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS) \
-	    SIGNOFF_MODE=func NLPC_TIMING_VIEW=1 \
+	    SIGNOFF_MODE=func NLPC_TIMING_VIEW=1 $$slew \
 	    > $(TILE_VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(TILE_VIEWS)/views_$$corner.log; exit 1; }; \
 	  test -s $(TILE_VIEWS)/nlpc_tile_$$corner.lib || { echo "tile-views: no $$corner view"; exit 1; }; \
 	done
 	@test -s $(TILE_VIEWS)/nlpc_tile.lef || { echo "tile-views: no abstract"; exit 1; }
+	@for corner in slow fast; do test -s $(TILE_VIEWS)/nlpc_tile_windows_$$corner.txt || \
+	  { echo "tile-views: no $$corner clock windows"; exit 1; }; done
 	@cat $(TILE_VIEWS)/insertion_*.txt
 
 # =============================================================================

@@ -168,7 +168,10 @@ record 011 gave (both levels signed off).
        figure is the one that counts. The fix's aim that top and tile
        registers on crossing paths agree within 30 ps is not met: pairs are
        up to 64.3 ps apart at SS, though their means agree within 10.1 ps
-       (run record 011, section 6).
+       (run record 011, section 6). Three trials of setting the crossing
+       registers against their tile partners in the ECO passes reached
+       49.4 ps at best, on databases that missed setup and slew, and were
+       not taken (run record 012).
    * - R6
      - ``signoff`` ir at both levels, bumps as points along the M9 straps
        under each pad; ``make check-ir-sum``

@@ -136,6 +136,18 @@ after the stage named. Cells are logic cells (no taps or fill).
      - 25,194
      - 142,899 (die)
 
+   * - 012
+     - ``nlpc_top``
+     - crossing registers set against the tile by ECO, three trials (not
+       taken; worst distance to a tile partner 49.4 ps at best)
+     - -24.2 (best trial)
+     - n/a
+     - +4.7 (FF, best trial)
+     - n/a
+     - n/a
+     - n/a
+     - 142,899 (die)
+
 2. Records
 ==========
 
@@ -162,3 +174,6 @@ after the stage named. Cells are logic cells (no taps or fill).
   top with setup and hold met.
 * ``011-top-vt-swaps.rst``: same-footprint threshold-voltage swaps for the
   last slew pin and the late port registers, and the top's SIGNOFF PASS.
+* ``012-top-crossing-trials.rst``: the tile's clock windows, the ECO's
+  crossing step and the final stage's crossing swaps, and three trials that
+  did not reach 30 ps.

@@ -37,6 +37,9 @@ export NLPC_TEST_PINS_FREE ?= 1
 NLPC_TILE_LEF        ?= $(NLPC_ROOT)/build/nlpc_top/views/nlpc_tile.lef
 NLPC_TILE_SLOW_LIB   ?= $(NLPC_ROOT)/build/nlpc_top/views/nlpc_tile_slow.lib
 NLPC_TILE_FAST_LIB   ?= $(NLPC_ROOT)/build/nlpc_top/views/nlpc_tile_fast.lib
+# Clock arrival windows of the tile's ports, for the ECO's crossing step
+export NLPC_TILE_WINDOWS_SLOW ?= $(NLPC_ROOT)/build/nlpc_top/views/nlpc_tile_windows_slow.txt
+export NLPC_TILE_WINDOWS_FAST ?= $(NLPC_ROOT)/build/nlpc_top/views/nlpc_tile_windows_fast.txt
 NLPC_SRAM_LIB         = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(NLPC_TILE_LEF)
@@ -179,6 +182,23 @@ export NLPC_ECO_CLOCK_DRIVER        = BUFx16f_ASAP7_75t_L
 export NLPC_ECO_CLOCK_GROUP_BUFFER  = BUFx8_ASAP7_75t_L
 export NLPC_ECO_CLOCK_GROUP_SPAN_UM = 25
 export NLPC_ECO_SKEW_TOLERANCE_PS   = 15
+# A register on a path across the tile boundary sees the clock within this
+# of the tile registers at the other end (the specification's 30 ps). The
+# ECO delays groups of such registers (of at most the group width), keeping
+# the setup margin and the port registers within the port-skew limit less
+# 10 ps of the mean (see flow/nlpc_top/eco.tcl).
+export NLPC_ECO_CROSS_SKEW_PS       = 30
+export NLPC_ECO_CROSS_GROUP_PS      = 10
+export NLPC_ECO_CROSS_SETUP_MARGIN_PS = 15
+export NLPC_ECO_CROSS_PORT_SKEW_PS  = 40
+# Delay cells, each measured where it goes: one stage added 18 to 36 ps at
+# the slow corner and 10 to 19 ps at the fast one on the routed top of run
+# record 011. Late leaves' drivers are chosen from the second list.
+export NLPC_ECO_CROSS_DELAY_CELLS   = BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L \
+                                      BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R \
+                                      BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
+export NLPC_ECO_CROSS_DRIVER_CELLS  = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+                                      BUFx16f_ASAP7_75t_L
 export NLPC_ECO_SLEW_MARGIN         = 20
 export NLPC_ECO_SETUP_MARGIN_PS     = 25
 export NLPC_ECO_HOLD_MARGIN_PS      = 30
@@ -224,6 +244,10 @@ export NLPC_VT_SLEW_LIMIT_PS  = 320
 export NLPC_VT_SLEW_MARGIN_PS = 10
 export NLPC_VT_SKEW_LIMIT_PS  = 50
 export NLPC_VT_SKEW_MARGIN_PS = 10
+# Registers on paths across the tile boundary and their tile partners: the
+# specification's 30 ps, less a margin (flow/nlpc_top/cross.tcl)
+export NLPC_VT_CROSS_LIMIT_PS  = 30
+export NLPC_VT_CROSS_MARGIN_PS = 4
 
 # ----------------------------------------------------------------------------
 # Final report

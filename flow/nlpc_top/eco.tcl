@@ -12,6 +12,8 @@
 #      of their registers;
 #   2. delays each leaf that clocks registers on port paths and runs more
 #      than NLPC_ECO_SKEW_TOLERANCE_PS ahead of the mean clock arrival;
+#   2b. delays each leaf of registers on paths across the tile boundary
+#      that runs ahead of the tile registers at the other end (cross);
 #   3. repairs hold in both modes (NLPC_ECO_HOLD_MARGIN_PS,
 #      NLPC_ECO_SHIFT_HOLD_MARGIN_PS);
 #   4. after a global route, on its parasitics, repairs slew and capacitance
@@ -24,11 +26,11 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 # NLPC_ECO_INPUT and NLPC_ECO_OUTPUT name the databases in the results
-# folder, NLPC_ECO_STEPS the steps of this pass (gate slew skew design setup
-# hold)
+# folder, NLPC_ECO_STEPS the steps of this pass (gate slew skew cross design
+# setup hold)
 set steps $::env(NLPC_ECO_STEPS)
 foreach step $steps {
-  if {$step ni {gate slew skew design setup hold}} {
+  if {$step ni {gate slew skew cross design setup hold}} {
     error "eco: unknown step '$step'"
   }
 }
@@ -766,6 +768,418 @@ if {"skew" in $steps} {
     puts [format "eco: skew: port leaves from %.1f to %.1f ps of the slow mean; %d delayed by %d buffers" \
       [tcl::mathfunc::min {*}$spread_slow] [tcl::mathfunc::max {*}$spread_slow] $chained $chain_buffers]
   }
+}
+
+# ----------------------------------------------------------------------------
+# 2b. Crossing registers against their tile partners
+# ----------------------------------------------------------------------------
+
+# The specification has the top's registers on paths across the tile
+# boundary see the clock within NLPC_ECO_CROSS_SKEW_PS of the tile registers
+# at the other end. The tree stage balances each tile as a whole, by its
+# mean insertion delay, but inside the tile the registers behind one port
+# see the clock up to 40 ps apart (the coefficient shadow registers behind
+# the clock gates latest), and the port-skew step spreads the top's port
+# registers. So each port of the tile has a window: the earliest and latest
+# clock arrival, inside the tile, of the registers that its data reaches (an
+# input) or comes from (an output), as the tile's view session writes it
+# for each corner (NLPC_TILE_WINDOWS_SLOW, NLPC_TILE_WINDOWS_FAST). A top
+# register whose data reaches a tile input, or comes from a tile output,
+# through combinational cells must see the clock within the limit of that
+# window, moved by the clock arrival at the tile's clock pin. Scan and test
+# ports are left out, and so are clock gates' enables, since the functional
+# mode holds the first still and the second are not register pairs.
+#
+# On each leaf, the crossing registers are grouped by the delay that centres
+# them on their windows (groups at most NLPC_ECO_CROSS_GROUP_PS wide) and
+# then by place, as the slew step splits a long leaf (a first trial put each
+# chain at the middle of registers of two lanes, and the next pass's slew
+# step hung them on group buffers 36 to 72 ps late), and each group gets
+# the chain of delay buffers (up to three, of the cells in
+# NLPC_ECO_CROSS_DELAY_CELLS) that leaves its worst pair nearest zero at
+# both corners, from the delay that each cell adds there, timed in this
+# session at the group's registers. A register can only be delayed. The chain may
+# not take a register's setup slack below NLPC_ECO_CROSS_SETUP_MARGIN_PS,
+# nor a port register further than NLPC_ECO_CROSS_PORT_SKEW_PS after the
+# mean clock arrival. Registers clocked through a cell that this pass added
+# are left to the next pass, or to the final stage's swaps (see
+# cross_fresh). A leaf whose crossing registers run late gets, if it drives
+# only registers, the driver of NLPC_ECO_CROSS_DRIVER_CELLS that leaves them
+# nearest their partners and keeps its clock-pin slew under
+# NLPC_ECO_CLOCK_SLEW_PS. The step runs only where NLPC_ECO_STEPS names it
+# (top.mk's NLPC_TOP_CROSS): its trials did not reach the 30 ps (run record
+# 012).
+
+# Whether a register's clock comes through a cell that this session added
+# (the slew, skew or gate step, or this step): such a path has nets without
+# parasitics here, and its arrival reads early. The first trials set chains
+# on registers below the slew step's new group buffers, whose wires were
+# unseen, and those came out up to 35 ps late once routed; such registers
+# are left to the next pass, which sees them extracted.
+proc cross_fresh {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![dict exists $::before [$inst getName]]} {
+      return 1
+    }
+    set cell [[$inst getMaster] getName]
+    if {[string match ICG* $cell]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB|INV)} $cell]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return 0
+    }
+  }
+  return 0
+}
+
+# The delay from a leaf's driver to a register's clock pin at both corners
+# (mean of early and late, ps), from the points of its clock paths. Measured
+# behind a new chain, whose nets have no parasitics yet, this is the chain's
+# own delay: the register's arrival less the driver's, where the driver's
+# output and the chain's input see no wire between them in this session
+# (the first trial counted the registers' old wire from the driver as well,
+# and its chains came out up to 40 ps late once routed).
+proc cross_chain_delay {iterm driver_pin} {
+  set pin [get_pins [[$iterm getInst] getName]/CLK]
+  set result {}
+  foreach corner {slow fast} {
+    set sum 0.0
+    foreach side {min max} {
+      set path [find_timing_paths -rise_to $pin -unconstrained -path_delay $side -scenes $corner]
+      if {$path eq ""} {
+        error "eco: cross: no clock path to [get_full_name $pin]"
+      }
+      set start ""
+      set end ""
+      foreach point [get_property $path points] {
+        if {[string map {\\ ""} [get_full_name [get_property $point pin]]] eq [string map {\\ ""} $driver_pin]} {
+          set start [get_property $point arrival]
+        }
+        set end [get_property $point arrival]
+      }
+      if {$start eq ""} {
+        error "eco: cross: $driver_pin is not on the clock path to [get_full_name $pin]"
+      }
+      set sum [expr {$sum + $end - $start}]
+    }
+    lappend result [expr {$sum / 2}]
+  }
+  return $result
+}
+
+# A chain of buffers of the given cells between a net and some clock pins,
+# beside them; returns the buffers
+proc cross_chain {net iterms masters} {
+  set xs 0
+  set ys 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr xs $x
+    incr ys $y
+  }
+  set count [llength $iterms]
+  set driven $net
+  set buffers {}
+  foreach master $masters {
+    lassign [eco_buffer eco_cross_delay $master] buffer out
+    $buffer setLocation [expr {$xs / $count}] [expr {$ys / $count}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $driven
+    [$buffer findITerm Y] connect $out
+    set driven $out
+    lappend buffers $buffer
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $driven
+  }
+  return $buffers
+}
+
+# Takes a chain out again
+proc cross_unchain {net iterms buffers} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach buffer $buffers {
+    set out [[$buffer findITerm Y] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm Y] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out
+  }
+}
+
+source [file join [file dirname [file normalize [info script]]] cross.tcl]
+if {"cross" in $steps} {
+  set cross_limit  $::env(NLPC_ECO_CROSS_SKEW_PS)
+  set group_width  $::env(NLPC_ECO_CROSS_GROUP_PS)
+  set setup_margin $::env(NLPC_ECO_CROSS_SETUP_MARGIN_PS)
+  set port_limit   $::env(NLPC_ECO_CROSS_PORT_SKEW_PS)
+  set delay_cells {}
+  foreach name $::env(NLPC_ECO_CROSS_DELAY_CELLS) {
+    set master [$db findMaster $name]
+    if {$master eq "NULL"} {
+      error "eco: cross: no cell $name"
+    }
+    lappend delay_cells $master
+  }
+  set driver_cells {}
+  foreach name $::env(NLPC_ECO_CROSS_DRIVER_CELLS) {
+    set master [$db findMaster $name]
+    if {$master eq "NULL"} {
+      error "eco: cross: no cell $name"
+    }
+    lappend driver_cells $master
+  }
+  set cross_windows(slow) [read_windows $::env(NLPC_TILE_WINDOWS_SLOW)]
+  set cross_windows(fast) [read_windows $::env(NLPC_TILE_WINDOWS_FAST)]
+
+  set cross [cross_windows $cross_windows(slow) $cross_windows(fast)]
+
+  # Arrivals, and the most that each register may be delayed (slow corner)
+  set cross_mean(slow) [mean_clock_arrival clk slow]
+  set cross_mean(fast) [mean_clock_arrival clk fast]
+  set entries [dict create]
+  set cross_leaves [dict create]
+  set worst_before 0.0
+  set fresh 0
+  dict for {name windows_of} $cross {
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm CLK]
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[cross_fresh $iterm]} {
+      incr fresh
+      continue
+    }
+    set pin [get_pins $name/CLK]
+    set entry {}
+    foreach corner {slow fast} index {0 1} {
+      lappend entry [list [arrival_at $pin $corner] {*}[lindex $windows_of $index]]
+    }
+    set cap 1e9
+    set paths [find_timing_paths -from [get_cells $name] -path_delay max -scenes slow -group_path_count 1]
+    foreach path $paths {
+      set cap [expr {min($cap, [get_property $path slack] - $setup_margin)}]
+    }
+    if {[dict exists $port_registers $name]} {
+      foreach corner {slow fast} index {0 1} {
+        set room [expr {$cross_mean($corner) + $port_limit - [lindex $entry $index 0]}]
+        if {$corner eq "fast"} {
+          set room [expr {$room * $::env(NLPC_CLOCK_STAGE_RATIO)}]
+        }
+        set cap [expr {min($cap, $room)}]
+      }
+    }
+    dict set entries $name [list $entry $cap $iterm]
+    dict lappend cross_leaves [[$iterm getNet] getName] $name
+    set worst_before [expr {max($worst_before, [cross_distance $entry {0 0}])}]
+  }
+  puts "eco: cross: $fresh crossing registers left to the next pass, clocked through cells added in this one"
+  puts [format "eco: cross: %d crossing registers on %d leaves of %d tiles, worst distance to a partner %.1f ps" \
+    [dict size $entries] [dict size $cross_leaves] [llength [get_cells -filter "ref_name == nlpc_tile" *]] $worst_before]
+
+  # Late leaves: a faster driver, where every clock pin on the leaf is a
+  # crossing register's
+  set swapped 0
+  dict for {leaf names} $cross_leaves {
+    set net [$block findNet $leaf]
+    set late 0.0
+    foreach name $names {
+      lassign [dict get $entries $name] entry
+      foreach index {0 1} {
+        lassign [lindex $entry $index] arrival low high
+        set late [expr {max($late, $arrival - $low - $cross_limit)}]
+      }
+    }
+    if {$late <= 0} {
+      continue
+    }
+    set driver [net_driver $net]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set leaf_only 1
+    foreach iterm $loads {
+      if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set leaf_only 0
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || !$leaf_only} {
+      puts [format "eco: cross: leaf %s runs %.1f ps late and keeps its driver" $leaf $late]
+      continue
+    }
+    set buffer [$driver getInst]
+    set original [$buffer getMaster]
+    set best [list $original [tcl::mathfunc::max {*}[lmap name $names {cross_distance [lindex [dict get $entries $name] 0] {0 0}}]]]
+    foreach master $driver_cells {
+      if {$master eq $original} {
+        continue
+      }
+      $buffer swapMaster $master
+      set slew [tcl::mathfunc::max {*}[lmap iterm $loads {clock_slew [get_pins [[$iterm getInst] getName]/CLK]}]]
+      if {$slew > $::env(NLPC_ECO_CLOCK_SLEW_PS)} {
+        continue
+      }
+      set worst 0.0
+      foreach name $names {
+        set pin [get_pins $name/CLK]
+        lassign [dict get $entries $name] entry
+        set moved {}
+        foreach corner {slow fast} index {0 1} {
+          lappend moved [lreplace [lindex $entry $index] 0 0 [arrival_at $pin $corner]]
+        }
+        set worst [expr {max($worst, [cross_distance $moved {0 0}])}]
+      }
+      if {$worst < [lindex $best 1] - 0.5} {
+        set best [list $master $worst]
+      }
+    }
+    $buffer swapMaster [lindex $best 0]
+    if {[lindex $best 0] ne $original} {
+      incr swapped
+      foreach name $names {
+        set pin [get_pins $name/CLK]
+        lassign [dict get $entries $name] entry cap iterm
+        set moved {}
+        foreach corner {slow fast} index {0 1} {
+          lappend moved [lreplace [lindex $entry $index] 0 0 [arrival_at $pin $corner]]
+        }
+        dict set entries $name [list $moved $cap $iterm]
+      }
+    }
+    puts [format "eco: cross: leaf %s runs %.1f ps late; driver %s, worst distance now %.1f ps" \
+      $leaf $late [[lindex $best 0] getName] [lindex $best 1]]
+  }
+
+  # Groups and their chains
+  set chains 0
+  set chain_buffers 0
+  set worst_after 0.0
+  dict for {leaf names} $cross_leaves {
+    set net [$block findNet $leaf]
+    # The delay that centres each register, slow corner
+    set wanted {}
+    foreach name $names {
+      lassign [dict get $entries $name] entry
+      lassign [lindex $entry 0] arrival low high
+      lappend wanted [list $name [expr {($low + $high) / 2.0 - $arrival}]]
+    }
+    set groups {}
+    set group {}
+    foreach item [lsort -real -index 1 $wanted] {
+      if {[llength $group] && [lindex $item 1] - [lindex $group 0 1] > $group_width} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $item
+    }
+    lappend groups $group
+    # and then by place, as the slew step splits a long leaf, so that each
+    # chain sits beside its registers
+    set placed_groups {}
+    foreach group $groups {
+      set sinks {}
+      foreach item $group {
+        lassign [[lindex [dict get $entries [lindex $item 0]] 2] getAvgXY] found x y
+        lappend sinks [list $item $x $y]
+      }
+      foreach part [split_groups $sinks [expr {round($::env(NLPC_GATE_GAP_UM) * $dbu)}]] {
+        foreach piece [split_by_span $part [expr {round($::env(NLPC_ECO_CLOCK_GROUP_SPAN_UM) * $dbu)}]] {
+          lappend placed_groups [lmap sink $piece {lindex $sink 0}]
+        }
+      }
+    }
+    foreach group $placed_groups {
+      set group [lsort -real -index 1 $group]
+      set members [lmap item $group {lindex $item 0}]
+      set iterms [lmap name $members {lindex [dict get $entries $name] 2}]
+      set cap [tcl::mathfunc::min {*}[lmap name $members {lindex [dict get $entries $name] 1}]]
+      set now [tcl::mathfunc::max {*}[lmap name $members {cross_distance [lindex [dict get $entries $name] 0] {0 0}}]]
+      if {[lindex $group end 1] <= 0 || $cap <= 0} {
+        set worst_after [expr {max($worst_after, $now)}]
+        continue
+      }
+      # The delay that each cell adds here, at both corners: the wire from
+      # the leaf's driver to the group stays, now up to the chain, and the
+      # chain's own delay comes on top
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        puts "eco: cross: leaf $leaf has no driver, left"
+        set worst_after [expr {max($worst_after, $now)}]
+        continue
+      }
+      set driver_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]
+      set stage_delays {}
+      foreach master $delay_cells {
+        set buffers [cross_chain $net $iterms [list $master]]
+        set measured [cross_chain_delay [lindex $iterms 0] $driver_pin]
+        lappend stage_delays [list $master {*}$measured]
+        cross_unchain $net $iterms $buffers
+      }
+      # Chains of one to three of them
+      set choices [lmap stage $stage_delays {list $stage}]
+      set pairs {}
+      foreach first $stage_delays {
+        foreach second [lrange $stage_delays [lsearch -exact $stage_delays $first] end] {
+          lappend pairs [list $first $second]
+        }
+      }
+      lappend choices {*}$pairs
+      foreach pair $pairs {
+        foreach third [lrange $stage_delays [lsearch -exact $stage_delays [lindex $pair 1]] end] {
+          lappend choices [list {*}$pair $third]
+        }
+      }
+      set best [list {} $now]
+      foreach choice $choices {
+        set slow 0.0
+        set fast 0.0
+        foreach cell_stage $choice {
+          set slow [expr {$slow + [lindex $cell_stage 1]}]
+          set fast [expr {$fast + [lindex $cell_stage 2]}]
+        }
+        if {$slow > $cap} {
+          continue
+        }
+        set worst 0.0
+        foreach name $members {
+          set worst [expr {max($worst, [cross_distance [lindex [dict get $entries $name] 0] [list $slow $fast]])}]
+        }
+        if {$worst < [lindex $best 1] - 1.0
+            || ($worst < [lindex $best 1] + 0.5 && [llength $choice] < [llength [lindex $best 0]])} {
+          set best [list $choice $worst]
+        }
+      }
+      lassign $best choice worst
+      set worst_after [expr {max($worst_after, $worst)}]
+      if {![llength $choice]} {
+        continue
+      }
+      cross_chain $net $iterms [lmap stage $choice {lindex $stage 0}]
+      set measured [cross_chain_delay [lindex $iterms 0] $driver_pin]
+      incr chains
+      incr chain_buffers [llength $choice]
+      puts [format "eco: cross: leaf %-44s %3d registers, distance %.1f to %.1f ps by %s (%.1f / %.1f ps added)" \
+        $leaf [llength $members] $now $worst [join [lmap stage $choice {[lindex $stage 0] getName}] " "] \
+        {*}$measured]
+    }
+  }
+  puts [format "eco: cross: %d drivers swapped, %d groups delayed by %d buffers; worst distance to a partner %.1f ps before, %.1f ps expected" \
+    $swapped $chains $chain_buffers $worst_before $worst_after]
 }
 
 # ----------------------------------------------------------------------------

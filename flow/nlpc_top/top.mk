@@ -27,6 +27,7 @@ NLPC_TOP_VIEWS           = $(NLPC_TOP_WORK)/views
 NLPC_TOP_TILE_LEF        = $(NLPC_TOP_VIEWS)/nlpc_tile.lef
 NLPC_TOP_TILE_SLOW       = $(NLPC_TOP_VIEWS)/nlpc_tile_slow.lib
 NLPC_TOP_TILE_FAST       = $(NLPC_TOP_VIEWS)/nlpc_tile_fast.lib
+NLPC_TOP_TILE_WINDOWS    = $(NLPC_TOP_VIEWS)/nlpc_tile_windows_slow.txt $(NLPC_TOP_VIEWS)/nlpc_tile_windows_fast.txt
 
 # ----------------------------------------------------------------------------
 # Flow
@@ -41,6 +42,8 @@ NLPC_TOP_FLOW_MAKE = make --no-print-directory -C $(FLOW_HOME) \
   NLPC_TILE_LEF=$(NLPC_TOP_TILE_LEF) \
   NLPC_TILE_SLOW_LIB=$(NLPC_TOP_TILE_SLOW) \
   NLPC_TILE_FAST_LIB=$(NLPC_TOP_TILE_FAST) \
+  NLPC_TILE_WINDOWS_SLOW=$(NLPC_TOP_VIEWS)/nlpc_tile_windows_slow.txt \
+  NLPC_TILE_WINDOWS_FAST=$(NLPC_TOP_VIEWS)/nlpc_tile_windows_fast.txt \
   NLPC_TILE_INSERTION_PS=$(NLPC_TOP_TILE_INSERTION) \
   NLPC_TILE_INSERTION_FAST_PS=$(NLPC_TOP_TILE_INSERTION_FAST) \
   'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
@@ -62,6 +65,9 @@ top-views:
 	    if [ $$corner = fast ]; then latency=$(NLPC_TOP_TILE_INSERTION_FAST); fi; \
 	    python3 $(NLPC_TOP_FLOW)/tile_latency.py --latency $$latency \
 	      $(NLPC_TOP_TILE_ABSTRACT)/nlpc_tile_$$corner.lib $(NLPC_TOP_VIEWS)/nlpc_tile_$$corner.lib || exit 1; \
+	    if [ $$corner != typical ]; then \
+	      cp $(NLPC_TOP_TILE_ABSTRACT)/nlpc_tile_windows_$$corner.txt $(NLPC_TOP_VIEWS)/ || exit 1; \
+	    fi; \
 	  done && \
 	  echo "top: nlpc_tile views from $(NLPC_TOP_TILE_ABSTRACT)"; \
 	else \
@@ -110,24 +116,33 @@ top-route: top-grt
 # first pass's cells, and repairs hold in both modes. It reads the route
 # stage's filled database and writes 5_route.odb, which the final stage
 # reads.
+# NLPC_TOP_CROSS=1 adds the crossing step (flow/nlpc_top/eco.tcl, step 2b)
+# to both passes and the crossing swaps (flow/nlpc_top/vt.tcl, step 3) to
+# the final stage. It is off: its trials of run record 012 brought the
+# crossing registers nearer their tile partners but did not reach the
+# specification's 30 ps, and left setup and slew misses that the signed-off
+# layout does not have.
+NLPC_TOP_CROSS ?= 0
+NLPC_TOP_CROSS_STEP = $(if $(filter 1,$(NLPC_TOP_CROSS)), cross)
+
 .PHONY: top-eco top-eco1
 top-eco1: top-route
 	python3 $(NLPC_TOP_ROOT)/flow/common/stage.py --root $(NLPC_TOP_ROOT) --flow-home $(FLOW_HOME) \
-	  --make "$(NLPC_TOP_FLOW_MAKE) NLPC_ECO_STEPS='gate slew skew design setup' \
+	  --make "$(NLPC_TOP_FLOW_MAKE) NLPC_ECO_STEPS='gate slew skew$(NLPC_TOP_CROSS_STEP) design setup' \
 	          NLPC_ECO_INPUT=5_3_fillcell.odb NLPC_ECO_OUTPUT=5_4_eco1.odb" \
 	  --stage eco1 --stamp $(NLPC_TOP_STAMPS)/eco1 \
 	  --previous $(NLPC_TOP_STAMPS)/route --output $(NLPC_TOP_RESULTS)/5_4_eco1.odb \
 	  run RUN_SCRIPT=$(NLPC_TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco1 \
-	  --extra $(NLPC_TOP_FLOW)/eco.tcl
+	  --extra $(NLPC_TOP_FLOW)/eco.tcl $(NLPC_TOP_FLOW)/cross.tcl $(NLPC_TOP_TILE_WINDOWS)
 
 top-eco: top-eco1
 	python3 $(NLPC_TOP_ROOT)/flow/common/stage.py --root $(NLPC_TOP_ROOT) --flow-home $(FLOW_HOME) \
-	  --make "$(NLPC_TOP_FLOW_MAKE) NLPC_ECO_STEPS='gate slew skew design setup hold' \
+	  --make "$(NLPC_TOP_FLOW_MAKE) NLPC_ECO_STEPS='gate slew skew$(NLPC_TOP_CROSS_STEP) design setup hold' \
 	          NLPC_ECO_INPUT=5_4_eco1.odb NLPC_ECO_OUTPUT=5_route.odb" \
 	  --stage eco2 --stamp $(NLPC_TOP_STAMPS)/eco2 \
 	  --previous $(NLPC_TOP_STAMPS)/eco1 --output $(NLPC_TOP_RESULTS)/5_route.odb \
 	  run RUN_SCRIPT=$(NLPC_TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco2 \
-	  --extra $(NLPC_TOP_FLOW)/eco.tcl
+	  --extra $(NLPC_TOP_FLOW)/eco.tcl $(NLPC_TOP_FLOW)/cross.tcl $(NLPC_TOP_TILE_WINDOWS)
 
 # Fill, threshold-voltage swaps, final report and GDS. The tile's GDS joins
 # the merge here alone: the platform adds it to GDS_FILES, which every
@@ -143,11 +158,11 @@ top-final: top-eco
 	@test -s $(NLPC_TOP_TILE_GDS) || { echo "top-final: no tile GDS at $(NLPC_TOP_TILE_GDS)"; exit 1; }
 	python3 $(NLPC_TOP_ROOT)/flow/common/stage.py --root $(NLPC_TOP_ROOT) --flow-home $(FLOW_HOME) \
 	  --make "$(NLPC_TOP_FINAL_MAKE) ADDITIONAL_GDS=$(NLPC_TOP_TILE_GDS) \
-	          RUN_SCRIPT=$(NLPC_TOP_FLOW)/vt.tcl RUN_LOG_NAME_STEM=6_1_vt" \
+	          RUN_SCRIPT=$(NLPC_TOP_FLOW)/vt.tcl RUN_LOG_NAME_STEM=6_1_vt NLPC_VT_CROSS=$(NLPC_TOP_CROSS)" \
 	  --stage final --stamp $(NLPC_TOP_STAMPS)/final \
 	  --previous $(NLPC_TOP_STAMPS)/eco2 --output $(NLPC_TOP_RESULTS)/6_final.gds \
 	  do-6_1_fill do-6_1_fill.sdc run do-6_final.sdc do-6_report do-gds \
-	  --extra $(NLPC_TOP_TILE_GDS) $(NLPC_TOP_FLOW)/vt.tcl
+	  --extra $(NLPC_TOP_TILE_GDS) $(NLPC_TOP_FLOW)/vt.tcl $(NLPC_TOP_FLOW)/cross.tcl $(NLPC_TOP_TILE_WINDOWS)
 
 # Views for integration: both levels' GDS, LEF, netlists and parasitics,
 # the tile's Liberty, the top's pin order and the flat timing reports

@@ -15,7 +15,11 @@
 #      whose clock arrives later than NLPC_VT_SKEW_LIMIT_PS less
 #      NLPC_VT_SKEW_MARGIN_PS after the mean, at either corner, nearest the
 #      register first, while no port register under the buffer would then
-#      run that far ahead of the mean.
+#      run that far ahead of the mean;
+#   3. crossing registers: clock buffers above each register on a path
+#      across the tile boundary that is further from a tile partner than
+#      NLPC_VT_CROSS_LIMIT_PS less NLPC_VT_CROSS_MARGIN_PS, one flavor faster
+#      or slower.
 # The pass stops with an error if setup or hold (both modes) then fails, or
 # if any cell moved.
 
@@ -392,6 +396,130 @@ foreach entry $all {
     incr over
     puts [format "vt: skew: still beyond %.0f ps: %s at %+.1f / %+.1f ps" $limit {*}$entry]
   }
+}
+
+# ----------------------------------------------------------------------------
+# 3. Crossing registers against their tile partners
+# ----------------------------------------------------------------------------
+
+# The ECO's step 2b sets each group of registers on paths across the tile
+# boundary against its partners in the tiles (flow/nlpc_top/cross.tcl), on
+# parasitics from before its own routing; routing the block again moves
+# clock arrivals by some ps either way. Here, on the routed block's own
+# parasitics, each crossing register that is further than
+# NLPC_VT_CROSS_LIMIT_PS less NLPC_VT_CROSS_MARGIN_PS from a partner at
+# either corner has the clock buffers above it swapped, nearest first, for
+# the same cell one flavor faster (it runs late) or slower (it runs early),
+# where every clock pin under the buffer is a crossing register's. A swap
+# stays only if the worst distance under the buffer falls and no port
+# register under it moves beyond the port-skew bound of step 2. The step
+# runs only with NLPC_VT_CROSS=1 (top.mk's NLPC_TOP_CROSS; run record 012).
+if {[info exists ::env(NLPC_VT_CROSS)] && $::env(NLPC_VT_CROSS) eq "1"} {
+  source [file join [file dirname [file normalize [info script]]] cross.tcl]
+  set slower_flavor {SL L L R}
+  proc other_master {master flavors} {
+    if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} [$master getName] -> stem flavor]} {
+      return ""
+    }
+    if {![dict exists $flavors $flavor]} {
+      return ""
+    }
+    set name $stem[dict get $flavors $flavor]
+    set other [$::db findMaster $name]
+    if {$other eq "NULL" || [dont_use $name]
+        || [$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]} {
+      return ""
+    }
+    return $other
+  }
+  # Distance of each register to its partners' windows, {name distance late}
+  proc cross_state {names} {
+    set result {}
+    foreach name $names {
+      set pin [get_pins $name/CLK]
+      set entry {}
+      foreach corner {slow fast} index {0 1} {
+        lappend entry [list [arrival_at $pin $corner] {*}[lindex [dict get $::cross $name] $index]]
+      }
+      set late 0.0
+      set early 0.0
+      foreach index {0 1} {
+        lassign [lindex $entry $index] arrival low high
+        set late  [expr {max($late, $arrival - $low)}]
+        set early [expr {max($early, $high - $arrival)}]
+      }
+      lappend result [list $name [expr {max($late, $early)}] [expr {$late > $early}]]
+    }
+    return $result
+  }
+  set cross_limit [expr {$::env(NLPC_VT_CROSS_LIMIT_PS) - $::env(NLPC_VT_CROSS_MARGIN_PS)}]
+  set cross [cross_windows [read_windows $::env(NLPC_TILE_WINDOWS_SLOW)] [read_windows $::env(NLPC_TILE_WINDOWS_FAST)]]
+  set cross_names [dict keys $cross]
+  set state [cross_state $cross_names]
+  set worst_cross [tcl::mathfunc::max {*}[lmap entry $state {lindex $entry 1}]]
+  puts [format "vt: cross: %d crossing registers, worst distance to a partner %.1f ps" [llength $cross_names] $worst_cross]
+  set cross_tried [dict create]
+  for {set round 0} {$round < 60} {incr round} {
+    set over [lsort -real -decreasing -index 1 [lmap entry $state {expr {[lindex $entry 1] > $cross_limit ? $entry : [continue]}}]]
+    if {![llength $over]} {
+      break
+    }
+    set swapped 0
+    foreach target $over {
+      lassign $target name distance late
+      foreach buffer [buffers_above $name/CLK] {
+        if {[dict exists $cross_tried [$buffer getName]]} {
+          continue
+        }
+        set cone [clock_cone $buffer]
+        set under [lmap pin $cone {string range $pin 0 end-4}]
+        if {[llength [lmap item $under {expr {[dict exists $cross $item] ? [continue] : $item}}]]} {
+          continue
+        }
+        set master [$buffer getMaster]
+        set other [other_master $master [expr {$late ? $faster_flavor : $slower_flavor}]]
+        if {$other eq ""} {
+          continue
+        }
+        dict set cross_tried [$buffer getName] 1
+        set cone_before [tcl::mathfunc::max {*}[lmap entry [cross_state $under] {lindex $entry 1}]]
+        replace_cell [$buffer getName] [$other getName]
+        set cone_after [tcl::mathfunc::max {*}[lmap entry [cross_state $under] {lindex $entry 1}]]
+        set ports [lmap pin $cone {expr {$pin in $clock_pins ? $pin : [continue]}}]
+        set port_bad 0
+        foreach entry [offsets $ports] {
+          if {max(abs([lindex $entry 1]), abs([lindex $entry 2])) > $bound} {
+            set port_bad 1
+          }
+        }
+        if {$cone_after >= $cone_before - 0.5 || $port_bad} {
+          replace_cell [$buffer getName] [$master getName]
+          continue
+        }
+        lappend ::swaps [list [$buffer getName] [$master getName] [$other getName] cross]
+        puts [format "vt: cross  %-48s %s -> %s, %d registers from %.1f to %.1f ps" \
+          [$buffer getName] [$master getName] [$other getName] [llength $under] $cone_before $cone_after]
+        set swapped 1
+        break
+      }
+      if {$swapped} {
+        break
+      }
+    }
+    if {!$swapped} {
+      break
+    }
+    set state [cross_state $cross_names]
+  }
+  set worst_cross [tcl::mathfunc::max {*}[lmap entry $state {lindex $entry 1}]]
+  set cross_over [llength [lmap entry $state {expr {[lindex $entry 1] > $::env(NLPC_VT_CROSS_LIMIT_PS) ? $entry : [continue]}}]]
+  puts [format "vt: cross: worst distance to a partner now %.1f ps, %d registers beyond %s ps" \
+    $worst_cross $cross_over $::env(NLPC_VT_CROSS_LIMIT_PS)]
+  foreach entry [lrange [lsort -real -decreasing -index 1 $state] 0 9] {
+    puts [format "vt: cross: %s %.1f ps" {*}[lrange $entry 0 1]]
+  }
+} else {
+  puts "vt: cross: off (NLPC_VT_CROSS is not 1)"
 }
 
 # ----------------------------------------------------------------------------

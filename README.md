@@ -24,7 +24,8 @@ specification that sign-off does not measure is **not met**: top and tile
 registers on the crossing paths are up to 64.3 ps apart in their clock
 arrival (at most 30 ps), though balanced on average and with setup and
 hold met across the boundary, so the project's flat-timing check fails
-(run record 011, section 6). The RTL is frozen at
+(run record 011, section 6); three trials of closing it by ECO missed it
+too (run record 012). The RTL is frozen at
 4e06a93. Top figures come from the databases written by the flow of commit
 9a3e539 (route stage of 4f10297, both ECO passes of 78cbecd as in run
 record 010, and the final stage of 9a3e539 with its threshold-voltage
@@ -53,7 +54,7 @@ run record 005, repeated at 41902bb.
 | SLVT share | at most 25% per level | top 0.0% (2 of 25,211 cells), tile 0.2% | `scripts/slvt_share.py` on the routed databases |
 | IR drop, top plus tile | 3% per rail | VDD 1.660%, VSS 1.722% | `make check-ir-sum` |
 | Flat timing, SS and FF | met | setup +16.3 ps SS; hold +5.9 ps FF (func and shift) | `make flat-timing`, run record 011 |
-| Clock skew of top and tile registers on crossing paths | at most 30 ps | **not met**: up to 64.3 ps at SS and 48.1 ps at FF (means +6.6 and -10.1 ps) | `make flat-timing`, run record 011 |
+| Clock skew of top and tile registers on crossing paths | at most 30 ps | **not met**: up to 64.3 ps at SS and 48.1 ps at FF (means +6.6 and -10.1 ps); three ECO trials reached 49.4 ps at best, with setup and slew misses, and were not taken | `make flat-timing`, run records 011 and 012 |
 | Four-state reset, scan shift on routed netlists | pass | 4STATE PASS; SCAN PASS through the tile chain and all 19 top chains (0 wrong bits) | `scripts/four_state.sh`, `scripts/scan_shift.sh`, run record 011 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, 5 with nothing to judge; figures recorded in `runs/signoff.csv` | full run with `--record`, run record 011 |
 
@@ -65,9 +66,13 @@ run record 005, repeated at 41902bb.
   gated coefficient shadow registers and from lane 15's `res_data` to the
   output capture. The tile's own registers spread over 42.5 ps and the
   top's port registers over 85.8 ps at SS, while the means agree within
-  10.1 ps. Closing it needs the tree stage to place each group of crossing
-  registers against its partners in the tile, and the top's later stages
-  again; no attempt has been made yet (run record 011, section 6).
+  10.1 ps (run record 011, section 6). Three trials set the crossing
+  registers against their tile partners in the ECO passes, from clock
+  windows that the tile's view session now writes for each port; the best
+  reached 49.4 ps, on a database that missed setup (-24.2 ps) and slew,
+  because every ECO pass routes the clock nets again and moves arrivals by
+  20 to 35 ps (run record 012). The step is in the flow but off
+  (`NLPC_TOP_CROSS=1` turns it on); the signed-off layout stands.
 - Small margins at the top: the earliest port registers lead the mean
   clock arrival by 46.1 ps at SS (limit 50 ps), the worst slew is 309.7 ps
   (limit 320 ps) and setup at SS is +16.3 ps. The last two misses of run
