@@ -69,7 +69,12 @@ on. The distance of a register is its clock arrival's distance to the
 furthest end of its partners' windows, at the worse corner, as the step
 and the swaps compute it; on a fixed routing it matched the flat timing's
 pairs within 3 ps (section 2). None of the trials reached a final database,
-so no flat timing or sign-off was run on them. Trial 3 is the flow of the
+so no sign-off was run on them. The flat timing (``make flat-timing`` with
+``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF`` set to a netlist written from
+the second pass's database and that pass's extraction, functional mode)
+was run once, on trial 3 before the final stage's swaps: crossing pairs up
+to 61.7 ps at SS and 34.9 ps at FF (the windows gave 60.0 ps), setup
+-28.4 ps at SS and hold -0.3 ps at FF, so it fails on all three. Trial 3 is the flow of the
 commit that adds this record, run with ``NLPC_TOP_CROSS=1``; trials 1, 1b
 and 2 were earlier states of the same step, as the table says.
 

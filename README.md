@@ -127,10 +127,14 @@ ImageMagick and Python 3.
 
 ## Build and test
 
-`make tile-final tile-views` builds the tile to GDS and writes its views,
+`make tile-final tile-views` builds the tile to GDS and writes its views
+(and the clock windows of its ports for the top's crossing step),
 `make top-final` builds the top to GDS (through `make top-route`, the
 two ECO passes of `make top-eco` on the extracted routed database, and
-same-footprint threshold-voltage swaps in the final stage), and
+same-footprint threshold-voltage swaps in the final stage; with
+`NLPC_TOP_CROSS=1` the ECO passes and the final stage also set the
+crossing registers against their tile partners, which run record 012
+tried and did not take), and
 `make handoff` collects the
 hand-off views in `build/handoff`. `make signoff` rebuilds every level from
 a clean checkout and runs the sign-off command and the project's own checks
