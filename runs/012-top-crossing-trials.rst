@@ -156,3 +156,20 @@ The signed-off top of run record 011 is unchanged: crossing pairs up to
 registers' windows. The best trial (3) reached 49.4 ps by the same
 measure, on a database that fails setup and slew, and was not taken. The
 item stays open in ``signoff/pending`` (``flat:cross_skew``).
+
+6. The committed flow with the step off
+=======================================
+
+With ``NLPC_TOP_CROSS`` unset, the two ECO passes and the final stage of
+this commit were run again on the route stage's database of run record 011
+in a scratch work folder (8 threads). The first pass's database, the
+second pass's ``5_route.odb``, and the final ``6_final.odb``, DEF and
+netlist are byte for byte those of the signed-off top; the extraction
+differs only in its date line, and the GDS only in the date fields of its
+172 library and structure records. The final stage made the same three
+swaps as in run record 011, and the crossing swaps reported themselves
+off. (A first run of this check stopped at the end of its first pass,
+whose database was already written, because ``eco.tcl`` was edited while
+the pass read it; the second pass and the final stage were then run on
+that database.) So the signed-off layout still comes from the committed
+flow, and its sign-off of run record 011 stands.

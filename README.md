@@ -29,8 +29,10 @@ too (run record 012). The RTL is frozen at
 4e06a93. Top figures come from the databases written by the flow of commit
 9a3e539 (route stage of 4f10297, both ECO passes of 78cbecd as in run
 record 010, and the final stage of 9a3e539 with its threshold-voltage
-swaps; 2026-12-25 14:44) and the sign-off run on them; tile figures from
-run record 005, repeated at 41902bb.
+swaps; 2026-12-25 14:44) and the sign-off run on them; the flow of this
+commit, with its crossing step off, gives the same databases byte for byte
+(run record 012, section 6). Tile figures from run record 005, repeated at
+41902bb.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -90,10 +92,13 @@ run record 005, repeated at 41902bb.
 - In the build folder of these figures, the top's stage stamps from
   placement to routing were written with a thread-count variable that
   `flow/common/stage.py` no longer counts, and the place stamp is missing,
-  so a plain `make top-final` there would run the top again from placement; the
-  final stage of run record 011 ran alone (`make -o top-eco top-final`).
-  A rebuild of the top from synthesis in an empty folder gave the same
-  final DEF, netlist and parasitics (run record 011, section 7).
+  so a plain `make top-final` there would run the top again from placement;
+  the ECO and final stamps also predate the crossing step's code (off by
+  default). A rebuild of the top from synthesis in an empty folder gave the
+  same final DEF, netlist and parasitics (run record 011, section 7), and
+  the ECO passes and final stage of the current flow, run again from the
+  route stage, gave the same databases byte for byte (run record 012,
+  section 6).
 - One mutant survives: `scan_en` stuck at 0 in the top's test enable, which
   shows only in a state the specification leaves undefined (run record
   007).
