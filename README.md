@@ -148,8 +148,8 @@ when the content of their inputs changes. `build/` may be a link to a cache
 folder. `signoff run signoff/nlpc_top.toml -D top_work=FOLDER` judges a
 top built in another work folder.
 
-The test command, which CI runs (6 minutes 2 seconds, 6 passed and 0
-failed, on a fresh clone of af18cec with an empty HOME):
+The test command, which CI runs (7 minutes 25 seconds, 6 passed and 0
+failed, on a fresh clone of 0b53763 with an empty HOME):
 
 ```
 make ci
