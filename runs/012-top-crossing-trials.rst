@@ -10,8 +10,10 @@ the two registers of each path across the tile boundary are: up to 64.3 ps
 at SS and 48.1 ps at FF, where the specification's balance of the top's
 tree to the tile asks for at most 30 ps. The tree stage balances each tile
 as a whole, by its mean insertion delay, but inside the tile the registers
-behind one port see the clock from 12 ps before to 40 ps after that mean
-(the coefficient shadow registers behind the tile's clock gates latest),
+behind its ports see the clock from 14 ps before to 28 ps after that mean
+at SS (the coefficient shadow registers behind the tile's clock gates and
+the far end of the reset's registers latest; the tile's views session, ideal
+clock edge),
 and the top's port registers are spread by the ECO's port-skew step.
 
 2. What was added
