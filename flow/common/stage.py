@@ -32,7 +32,7 @@ OWN_STAGES = {
     "TILE_WIDTH": "floorplan",
     "TILE_HEIGHT": "floorplan",
     "CORE_INSET": "floorplan",
-    "NLPC_SDC_FILE": ("cts", "eco1", "eco2"),
+    "NLPC_SDC_FILE": ("cts", "eco1", "eco2", "cross1", "cross2", "cross3"),
     "NLPC_TEST_PINS_FREE": "synth",
     "NLPC_PDN_HALO": "floorplan",
 }
@@ -44,19 +44,19 @@ OWN_STAGES.update({name: "cts" for name in (
     "NLPC_BALANCED_CLOCK", "NLPC_LANE_SKEW_PS", "NLPC_CLOCK_DELAY_BUFFER",
     "NLPC_CLOCK_TRUNK_BUFFER", "NLPC_CLOCK_STAGE_PS", "NLPC_CLOCK_STAGE_RATIO",
     "NLPC_MAX_BUFFER_PERCENT", "NLPC_GATE_GAP_UM", "NLPC_GATE_SPAN_UM")})
-# The ECO's settings, read by both of its passes
-OWN_STAGES.update({name: ("eco1", "eco2") for name in (
+# The ECO's settings, read by both of its passes and the crossing passes
+OWN_STAGES.update({name: ("eco1", "eco2", "cross1", "cross2", "cross3") for name in (
     "NLPC_ECO_CLOCK_SLEW_PS", "NLPC_ECO_CLOCK_DRIVER", "NLPC_ECO_CLOCK_GROUP_BUFFER",
     "NLPC_ECO_CLOCK_GROUP_SPAN_UM", "NLPC_ECO_SKEW_TOLERANCE_PS",
     "NLPC_ECO_SLEW_MARGIN", "NLPC_ECO_SETUP_MARGIN_PS", "NLPC_ECO_HOLD_MARGIN_PS",
     "NLPC_ECO_GATE_SLACK_PS", "NLPC_ECO_GATE_CELL", "NLPC_ECO_MAX_WIRE_UM",
     "NLPC_ECO_SHIFT_HOLD_MARGIN_PS", "NLPC_ECO_ENABLE_TRUNK_BUFFER",
     "NLPC_ECO_ENABLE_GROUP_BUFFER", "NLPC_ECO_ENABLE_REPEAT_UM", "NLPC_ECO_ENABLE_GROUP_UM",
-    "NLPC_ECO_STEPS", "NLPC_ECO_INPUT", "NLPC_ECO_OUTPUT",
+    "NLPC_ECO_STEPS", "NLPC_ECO_INPUT", "NLPC_ECO_OUTPUT", "NLPC_ECO_ROUTE",
     "NLPC_ECO_CROSS_SKEW_PS", "NLPC_ECO_CROSS_GROUP_PS", "NLPC_ECO_CROSS_SETUP_MARGIN_PS",
     "NLPC_ECO_CROSS_PORT_SKEW_PS", "NLPC_ECO_CROSS_DELAY_CELLS", "NLPC_ECO_CROSS_DRIVER_CELLS")})
 # The tile's clock windows, read by the ECO's passes and the final stage
-OWN_STAGES.update({name: ("eco1", "eco2", "final") for name in (
+OWN_STAGES.update({name: ("eco1", "eco2", "cross1", "cross2", "cross3", "final") for name in (
     "NLPC_TILE_WINDOWS_SLOW", "NLPC_TILE_WINDOWS_FAST")})
 
 # The final stage's threshold-voltage swaps

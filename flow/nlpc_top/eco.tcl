@@ -19,10 +19,13 @@
 #   4. after a global route, on its parasitics, repairs slew and capacitance
 #      (margin NLPC_ECO_SLEW_MARGIN, percent, and wires of at most
 #      NLPC_ECO_MAX_WIRE_UM) and setup (NLPC_ECO_SETUP_MARGIN_PS).
-# NLPC_ECO_STEPS picks the steps of a pass (top.mk runs two).
+# NLPC_ECO_STEPS picks the steps of a pass (top.mk runs two, and with the
+# crossing passes on, three more).
 # Only new and resized cells move; then the block is routed again from
-# global routing on. Writes NLPC_ECO_OUTPUT, extracted again for a report of
-# what the ECO left.
+# global routing on (NLPC_ECO_ROUTE=full), or only the nets that the pass
+# changed are routed, beside the kept wires of all others
+# (NLPC_ECO_ROUTE=incremental, for the steps cross and hold alone). Writes
+# NLPC_ECO_OUTPUT, extracted again for a report of what the ECO left.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 # NLPC_ECO_INPUT and NLPC_ECO_OUTPUT name the databases in the results
@@ -32,6 +35,24 @@ set steps $::env(NLPC_ECO_STEPS)
 foreach step $steps {
   if {$step ni {gate slew skew cross design setup hold}} {
     error "eco: unknown step '$step'"
+  }
+}
+# The incremental route keeps every wire that the pass does not touch, so
+# that clock arrivals outside its changes stay where the pass measured them.
+# A full route moved clock pins whose tree the pass left alone by up to
+# 29 ps (standard deviation 7.4 ps) between the two passes of run record
+# 011; routing only the changed nets moved them by at most 4.2 ps (run
+# record 013). Steps that repair on the global route's parasitics (design,
+# setup) or rebuild the tree (gate, slew, skew) need the full route.
+set route_mode [expr {[info exists ::env(NLPC_ECO_ROUTE)] ? $::env(NLPC_ECO_ROUTE) : "full"}]
+if {$route_mode ni {full incremental}} {
+  error "eco: unknown route mode '$route_mode'"
+}
+if {$route_mode eq "incremental"} {
+  foreach step $steps {
+    if {$step ni {cross hold}} {
+      error "eco: step '$step' needs the full route"
+    }
   }
 }
 load_design $::env(NLPC_ECO_INPUT) 5_route.sdc
@@ -56,7 +77,24 @@ proc eco_extract {name} {
   }
 }
 
-eco_extract [file rootname $::env(NLPC_ECO_OUTPUT)]_before
+# The extractor orders every wire of the block in the database as it reads
+# it (all 25,934 routed nets of the signed-off top re-encoded), and the
+# detailed router, given those wires to keep, found 351,790 violations a
+# third of the way through its first pass (run record 013). A pass that
+# keeps wires therefore does not extract: it reads the extraction that the
+# pass before it wrote of its database, in that pass's session after the
+# database was written.
+if {$route_mode eq "incremental"} {
+  set input_spef $::env(RESULTS_DIR)/[file rootname $::env(NLPC_ECO_INPUT)]_after.spef
+  if {![file exists $input_spef]} {
+    error "eco: no extraction of the input database in $input_spef"
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $input_spef
+  }
+} else {
+  eco_extract [file rootname $::env(NLPC_ECO_OUTPUT)]_before
+}
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
@@ -205,6 +243,10 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
+if {$route_mode eq "incremental"} {
+  # The global router follows the nets that the steps change from here on
+  global_route -start_incremental
+}
 
 # ----------------------------------------------------------------------------
 # 0. Clock gates whose enable arrives late
@@ -989,9 +1031,18 @@ if {"cross" in $steps} {
   puts [format "eco: cross: %d crossing registers on %d leaves of %d tiles, worst distance to a partner %.1f ps" \
     [dict size $entries] [dict size $cross_leaves] [llength [get_cells -filter "ref_name == nlpc_tile" *]] $worst_before]
 
-  # Late leaves: a faster driver, where every clock pin on the leaf is a
-  # crossing register's
+  # Late leaves, and leaves behind a chain that an earlier pass added. A
+  # chain's delay is set where its cells go, before its nets are routed, and
+  # a routed chain came out later than that by up to 35 ps (run record 012);
+  # so a later pass, which sees the chain routed and extracted, swaps its
+  # buffers, one at a time, for the delay or driver cell that leaves the
+  # leaf's crossing registers nearest their partners, within their setup
+  # room, both ways. Wires stay, so the arrivals read here are those that
+  # the routed block will have but for the swapped cells' pins. A late leaf
+  # without a chain gets the fastest driver of NLPC_ECO_CROSS_DRIVER_CELLS
+  # that helps, where every clock pin on it is a register's.
   set swapped 0
+  set retune_cells [concat $delay_cells $driver_cells]
   dict for {leaf names} $cross_leaves {
     set net [$block findNet $leaf]
     set late 0.0
@@ -1002,9 +1053,7 @@ if {"cross" in $steps} {
         set late [expr {max($late, $arrival - $low - $cross_limit)}]
       }
     }
-    if {$late <= 0} {
-      continue
-    }
+    set now [tcl::mathfunc::max {*}[lmap name $names {cross_distance [lindex [dict get $entries $name] 0] {0 0}}]]
     set driver [net_driver $net]
     set loads {}
     foreach iterm [$net getITerms] {
@@ -1018,39 +1067,78 @@ if {"cross" in $steps} {
         set leaf_only 0
       }
     }
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || !$leaf_only} {
-      puts [format "eco: cross: leaf %s runs %.1f ps late and keeps its driver" $leaf $late]
-      continue
-    }
-    set buffer [$driver getInst]
-    set original [$buffer getMaster]
-    set best [list $original [tcl::mathfunc::max {*}[lmap name $names {cross_distance [lindex [dict get $entries $name] 0] {0 0}}]]]
-    foreach master $driver_cells {
-      if {$master eq $original} {
-        continue
-      }
-      $buffer swapMaster $master
-      set slew [tcl::mathfunc::max {*}[lmap iterm $loads {clock_slew [get_pins [[$iterm getInst] getName]/CLK]}]]
-      if {$slew > $::env(NLPC_ECO_CLOCK_SLEW_PS)} {
-        continue
-      }
-      set worst 0.0
-      foreach name $names {
-        set pin [get_pins $name/CLK]
-        lassign [dict get $entries $name] entry
-        set moved {}
-        foreach corner {slow fast} index {0 1} {
-          lappend moved [lreplace [lindex $entry $index] 0 0 [arrival_at $pin $corner]]
+    # The chain above the leaf, last buffer first
+    set chain {}
+    if {$driver ne ""} {
+      set inst [$driver getInst]
+      while {[string match eco_cross_delay_* [$inst getName]] && [dict exists $::before [$inst getName]]} {
+        lappend chain $inst
+        set input [[$inst findITerm A] getNet]
+        set up [net_driver $input]
+        if {$up eq "" || [$input getITermCount] != 2} {
+          break
         }
-        set worst [expr {max($worst, [cross_distance $moved {0 0}])}]
-      }
-      if {$worst < [lindex $best 1] - 0.5} {
-        set best [list $master $worst]
+        set inst [$up getInst]
       }
     }
-    $buffer swapMaster [lindex $best 0]
-    if {[lindex $best 0] ne $original} {
-      incr swapped
+    if {[llength $chain] && $leaf_only} {
+      if {$now <= $cross_limit} {
+        continue
+      }
+      set cells $retune_cells
+      set kind "chain of [llength $chain]"
+    } else {
+      if {$late <= 0} {
+        continue
+      }
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || !$leaf_only} {
+        puts [format "eco: cross: leaf %s runs %.1f ps late and keeps its driver" $leaf $late]
+        continue
+      }
+      set chain [list [$driver getInst]]
+      set cells $driver_cells
+      set kind "driver"
+    }
+    set best_worst $now
+    set changed_cells {}
+    foreach buffer $chain {
+      set original [$buffer getMaster]
+      set best_master $original
+      foreach master $cells {
+        if {$master eq $original} {
+          continue
+        }
+        $buffer swapMaster $master
+        set slew [tcl::mathfunc::max {*}[lmap iterm $loads {clock_slew [get_pins [[$iterm getInst] getName]/CLK]}]]
+        if {$slew > $::env(NLPC_ECO_CLOCK_SLEW_PS)} {
+          continue
+        }
+        set worst 0.0
+        set room 1
+        foreach name $names {
+          set pin [get_pins $name/CLK]
+          lassign [dict get $entries $name] entry cap
+          set moved {}
+          foreach corner {slow fast} index {0 1} {
+            lappend moved [lreplace [lindex $entry $index] 0 0 [arrival_at $pin $corner]]
+          }
+          if {[lindex $moved 0 0] - [lindex $entry 0 0] > $cap} {
+            set room 0
+          }
+          set worst [expr {max($worst, [cross_distance $moved {0 0}])}]
+        }
+        if {$room && $worst < $best_worst - 0.5} {
+          set best_master $master
+          set best_worst $worst
+        }
+      }
+      $buffer swapMaster $best_master
+      if {$best_master ne $original} {
+        incr swapped
+        lappend changed_cells "[$buffer getName] [$original getName] > [$best_master getName]"
+      }
+    }
+    if {[llength $changed_cells]} {
       foreach name $names {
         set pin [get_pins $name/CLK]
         lassign [dict get $entries $name] entry cap iterm
@@ -1058,11 +1146,12 @@ if {"cross" in $steps} {
         foreach corner {slow fast} index {0 1} {
           lappend moved [lreplace [lindex $entry $index] 0 0 [arrival_at $pin $corner]]
         }
+        set cap [expr {$cap - ([lindex $moved 0 0] - [lindex $entry 0 0])}]
         dict set entries $name [list $moved $cap $iterm]
       }
     }
-    puts [format "eco: cross: leaf %s runs %.1f ps late; driver %s, worst distance now %.1f ps" \
-      $leaf $late [[lindex $best 0] getName] [lindex $best 1]]
+    puts [format "eco: cross: leaf %s (%s) worst distance %.1f to %.1f ps%s" \
+      $leaf $kind $now $best_worst [expr {[llength $changed_cells] ? ": [join $changed_cells {, }]" : ""}]]
   }
 
   # Groups and their chains
@@ -1262,39 +1351,72 @@ proc fixed_moved {} {
 # Route again
 # ----------------------------------------------------------------------------
 
-# The detailed router routes every net that has guides, and where only the
-# changed nets kept theirs it still rerouted the whole block around the old
-# wires (over 660,000 violations in its first pass, run record 009). So
-# every signal wire is taken off, the block is routed globally as the grt
-# stage routes it, and the detailed router routes it as the route stage
-# does. Placement is that of the route stage but for the ECO's cells.
-set changed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
-    incr changed
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  $net clearGuides
-}
-puts "eco: route: $changed nets changed; every signal net is routed again"
-
-pin_access
-# Resistance-aware routing of the worst 5% of nets (-resistance_aware
-# -critical_nets_percentage 5) stopped the first repair with GRT-0183, heap
-# underflow during 3D maze routing (run record 010); the route is as the
-# grt stage's.
+# Full route: the detailed router routes every net that has guides, and
+# where only the changed nets kept theirs it still rerouted the whole block
+# around the old wires (over 660,000 violations in its first pass, run
+# record 009). So every signal wire is taken off, the block is routed
+# globally as the grt stage routes it, and the detailed router routes it as
+# the route stage does. Placement is that of the route stage but for the
+# ECO's cells.
+# Incremental route: every net keeps its guides, and every net that the
+# pass left as it was keeps its wires; the changed nets lose theirs, the
+# global router routes those of them that it followed again, and the
+# detailed router, finding the rest of the block routed, routes and repairs
+# only around them (a trial with 61 clock buffers changed 568 nets, of which
+# the router rerouted 10 others, with no violation left, in 7 minutes; run
+# record 013).
 set ::eco_route_args [list -congestion_iterations 30 -congestion_report_iter_step 5 -verbose]
-global_route {*}$::eco_route_args \
-  -congestion_report_file $::env(REPORTS_DIR)/[file rootname $::env(NLPC_ECO_OUTPUT)]_congestion.rpt
-estimate_parasitics -global_routing
-eco_summary "global route"
+if {$route_mode eq "incremental"} {
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+      incr changed
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  puts "eco: route: $changed nets changed; only these are routed again"
+  # Access points for every pin of the placement as it now is, as the full
+  # route computes them: without them, the first crossing pass stopped in
+  # the router's third iteration, on an unchanged register's scan input
+  # with no access point (DRT-1231, run record 013).
+  pin_access
+  global_route -end_incremental -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/[file rootname $::env(NLPC_ECO_OUTPUT)]_congestion.rpt
+} else {
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+      incr changed
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    $net clearGuides
+  }
+  puts "eco: route: $changed nets changed; every signal net is routed again"
+
+  pin_access
+  # Resistance-aware routing of the worst 5% of nets (-resistance_aware
+  # -critical_nets_percentage 5) stopped the first repair with GRT-0183, heap
+  # underflow during 3D maze routing (run record 010); the route is as the
+  # grt stage's.
+  global_route {*}$::eco_route_args \
+    -congestion_report_file $::env(REPORTS_DIR)/[file rootname $::env(NLPC_ECO_OUTPUT)]_congestion.rpt
+  estimate_parasitics -global_routing
+  eco_summary "global route"
+}
 
 # Legalizes the repairs' cells and routes their nets into the global route
 proc eco_reroute {} {
@@ -1329,7 +1451,9 @@ if {"setup" in $steps} {
 if {[llength [lsearch -all -inline -regexp $steps {^(design|setup)$}]]} {
   eco_reroute
 }
-eco_summary "repaired on the global route"
+if {$route_mode eq "full"} {
+  eco_summary "repaired on the global route"
+}
 check_placement -verbose
 set moved [fixed_moved]
 puts "eco: [dict size $fixed] fixed cells, $moved moved"

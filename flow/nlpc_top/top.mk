@@ -116,19 +116,31 @@ top-route: top-grt
 # first pass's cells, and repairs hold in both modes. It reads the route
 # stage's filled database and writes 5_route.odb, which the final stage
 # reads.
-# NLPC_TOP_CROSS=1 adds the crossing step (flow/nlpc_top/eco.tcl, step 2b)
-# to both passes and the crossing swaps (flow/nlpc_top/vt.tcl, step 3) to
-# the final stage. It is off: its trials of run record 012 brought the
-# crossing registers nearer their tile partners but did not reach the
-# specification's 30 ps, and left setup and slew misses that the signed-off
-# layout does not have.
+# NLPC_TOP_CROSS=1 sets the registers on paths across the tile boundary
+# against their tile partners (the specification's 30 ps), after the two
+# passes: three more passes of the ECO, with the crossing step
+# (flow/nlpc_top/eco.tcl, step 2b) and hold repair alone, each routing only
+# the nets that it changes, so that the clock arrivals it measured stay;
+# then the final stage's crossing swaps (flow/nlpc_top/vt.tcl, step 3).
+# The second pass then writes 5_4_eco2.odb, and the third crossing pass
+# 5_route.odb. The crossing passes repair hold where it falls under
+# NLPC_TOP_CROSS_HOLD_MARGIN_PS only: the second pass left the block at
+# 13.9 ps, under the ECO's 30 ps margin, which would otherwise take
+# thousands of hold buffers in every pass.
 NLPC_TOP_CROSS ?= 0
-NLPC_TOP_CROSS_STEP = $(if $(filter 1,$(NLPC_TOP_CROSS)), cross)
+NLPC_TOP_CROSS_HOLD_MARGIN_PS ?= 10
+ifeq ($(NLPC_TOP_CROSS),1)
+NLPC_TOP_ECO2_OUTPUT = 5_4_eco2.odb
+NLPC_TOP_FINAL_PREVIOUS = $(NLPC_TOP_STAMPS)/cross3
+else
+NLPC_TOP_ECO2_OUTPUT = 5_route.odb
+NLPC_TOP_FINAL_PREVIOUS = $(NLPC_TOP_STAMPS)/eco2
+endif
 
-.PHONY: top-eco top-eco1
+.PHONY: top-eco top-eco1 top-cross
 top-eco1: top-route
 	python3 $(NLPC_TOP_ROOT)/flow/common/stage.py --root $(NLPC_TOP_ROOT) --flow-home $(FLOW_HOME) \
-	  --make "$(NLPC_TOP_FLOW_MAKE) NLPC_ECO_STEPS='gate slew skew$(NLPC_TOP_CROSS_STEP) design setup' \
+	  --make "$(NLPC_TOP_FLOW_MAKE) NLPC_ECO_STEPS='gate slew skew design setup' \
 	          NLPC_ECO_INPUT=5_3_fillcell.odb NLPC_ECO_OUTPUT=5_4_eco1.odb" \
 	  --stage eco1 --stamp $(NLPC_TOP_STAMPS)/eco1 \
 	  --previous $(NLPC_TOP_STAMPS)/route --output $(NLPC_TOP_RESULTS)/5_4_eco1.odb \
@@ -137,12 +149,32 @@ top-eco1: top-route
 
 top-eco: top-eco1
 	python3 $(NLPC_TOP_ROOT)/flow/common/stage.py --root $(NLPC_TOP_ROOT) --flow-home $(FLOW_HOME) \
-	  --make "$(NLPC_TOP_FLOW_MAKE) NLPC_ECO_STEPS='gate slew skew$(NLPC_TOP_CROSS_STEP) design setup hold' \
-	          NLPC_ECO_INPUT=5_4_eco1.odb NLPC_ECO_OUTPUT=5_route.odb" \
+	  --make "$(NLPC_TOP_FLOW_MAKE) NLPC_ECO_STEPS='gate slew skew design setup hold' \
+	          NLPC_ECO_INPUT=5_4_eco1.odb NLPC_ECO_OUTPUT=$(NLPC_TOP_ECO2_OUTPUT)" \
 	  --stage eco2 --stamp $(NLPC_TOP_STAMPS)/eco2 \
-	  --previous $(NLPC_TOP_STAMPS)/eco1 --output $(NLPC_TOP_RESULTS)/5_route.odb \
+	  --previous $(NLPC_TOP_STAMPS)/eco1 --output $(NLPC_TOP_RESULTS)/$(NLPC_TOP_ECO2_OUTPUT) \
 	  run RUN_SCRIPT=$(NLPC_TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco2 \
 	  --extra $(NLPC_TOP_FLOW)/eco.tcl $(NLPC_TOP_FLOW)/cross.tcl $(NLPC_TOP_TILE_WINDOWS)
+
+# One crossing pass: $(1) stage, $(2) input, $(3) output, $(4) previous stage
+define NLPC_TOP_CROSS_PASS
+	python3 $(NLPC_TOP_ROOT)/flow/common/stage.py --root $(NLPC_TOP_ROOT) --flow-home $(FLOW_HOME) \
+	  --make "$(NLPC_TOP_FLOW_MAKE) NLPC_ECO_STEPS='cross hold' NLPC_ECO_ROUTE=incremental \
+	          NLPC_ECO_HOLD_MARGIN_PS=$(NLPC_TOP_CROSS_HOLD_MARGIN_PS) \
+	          NLPC_ECO_SHIFT_HOLD_MARGIN_PS=$(NLPC_TOP_CROSS_HOLD_MARGIN_PS) \
+	          NLPC_ECO_INPUT=$(2) NLPC_ECO_OUTPUT=$(3)" \
+	  --stage $(1) --stamp $(NLPC_TOP_STAMPS)/$(1) \
+	  --previous $(NLPC_TOP_STAMPS)/$(4) --output $(NLPC_TOP_RESULTS)/$(3) \
+	  run RUN_SCRIPT=$(NLPC_TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_5_$(1) \
+	  --extra $(NLPC_TOP_FLOW)/eco.tcl $(NLPC_TOP_FLOW)/cross.tcl $(NLPC_TOP_TILE_WINDOWS)
+endef
+
+top-cross: top-eco
+ifeq ($(NLPC_TOP_CROSS),1)
+	$(call NLPC_TOP_CROSS_PASS,cross1,5_4_eco2.odb,5_5_cross1.odb,eco2)
+	$(call NLPC_TOP_CROSS_PASS,cross2,5_5_cross1.odb,5_5_cross2.odb,cross1)
+	$(call NLPC_TOP_CROSS_PASS,cross3,5_5_cross2.odb,5_route.odb,cross2)
+endif
 
 # Fill, threshold-voltage swaps, final report and GDS. The tile's GDS joins
 # the merge here alone: the platform adds it to GDS_FILES, which every
@@ -154,13 +186,13 @@ NLPC_TOP_TILE_GDS ?= $(NLPC_TOP_ROOT)/build/nlpc_tile/results/asap7/nlpc_tile/ba
 NLPC_TOP_FINAL_MAKE = $(NLPC_TOP_FLOW_MAKE) 'ASAP7_USE_VT=LVT RVT SLVT'
 
 .PHONY: top-final
-top-final: top-eco
+top-final: top-cross
 	@test -s $(NLPC_TOP_TILE_GDS) || { echo "top-final: no tile GDS at $(NLPC_TOP_TILE_GDS)"; exit 1; }
 	python3 $(NLPC_TOP_ROOT)/flow/common/stage.py --root $(NLPC_TOP_ROOT) --flow-home $(FLOW_HOME) \
 	  --make "$(NLPC_TOP_FINAL_MAKE) ADDITIONAL_GDS=$(NLPC_TOP_TILE_GDS) \
 	          RUN_SCRIPT=$(NLPC_TOP_FLOW)/vt.tcl RUN_LOG_NAME_STEM=6_1_vt NLPC_VT_CROSS=$(NLPC_TOP_CROSS)" \
 	  --stage final --stamp $(NLPC_TOP_STAMPS)/final \
-	  --previous $(NLPC_TOP_STAMPS)/eco2 --output $(NLPC_TOP_RESULTS)/6_final.gds \
+	  --previous $(NLPC_TOP_FINAL_PREVIOUS) --output $(NLPC_TOP_RESULTS)/6_final.gds \
 	  do-6_1_fill do-6_1_fill.sdc run do-6_final.sdc do-6_report do-gds \
 	  --extra $(NLPC_TOP_TILE_GDS) $(NLPC_TOP_FLOW)/vt.tcl $(NLPC_TOP_FLOW)/cross.tcl $(NLPC_TOP_TILE_WINDOWS)
 
