@@ -116,18 +116,19 @@ top-route: top-grt
 # first pass's cells, and repairs hold in both modes. It reads the route
 # stage's filled database and writes 5_route.odb, which the final stage
 # reads.
-# NLPC_TOP_CROSS=1 sets the registers on paths across the tile boundary
-# against their tile partners (the specification's 30 ps), after the two
-# passes: three more passes of the ECO, with the crossing step
-# (flow/nlpc_top/eco.tcl, step 2b) and hold repair alone, each routing only
-# the nets that it changes, so that the clock arrivals it measured stay;
-# then the final stage's crossing swaps (flow/nlpc_top/vt.tcl, step 3).
+# NLPC_TOP_CROSS=1 (the default) sets the registers on paths across the
+# tile boundary against their tile partners (the specification's 30 ps),
+# after the two passes: three more passes of the ECO, with the crossing
+# step (flow/nlpc_top/eco.tcl, step 2b) and hold repair alone, each routing
+# only the nets that it changes, so that the clock arrivals it measured
+# stay; then the final stage's crossing swaps (flow/nlpc_top/vt.tcl, step
+# 3). Run record 013. NLPC_TOP_CROSS=0 gives the layout of run record 011.
 # The second pass then writes 5_4_eco2.odb, and the third crossing pass
 # 5_route.odb. The crossing passes repair hold where it falls under
 # NLPC_TOP_CROSS_HOLD_MARGIN_PS only: the second pass left the block at
 # 13.9 ps, under the ECO's 30 ps margin, which would otherwise take
 # thousands of hold buffers in every pass.
-NLPC_TOP_CROSS ?= 0
+NLPC_TOP_CROSS ?= 1
 NLPC_TOP_CROSS_HOLD_MARGIN_PS ?= 10
 ifeq ($(NLPC_TOP_CROSS),1)
 NLPC_TOP_ECO2_OUTPUT = 5_4_eco2.odb

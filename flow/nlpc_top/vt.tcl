@@ -410,10 +410,15 @@ foreach entry $all {
 # NLPC_VT_CROSS_LIMIT_PS less NLPC_VT_CROSS_MARGIN_PS from a partner at
 # either corner has the clock buffers above it swapped, nearest first, for
 # the same cell one flavor faster (it runs late) or slower (it runs early),
-# where every clock pin under the buffer is a crossing register's. A swap
-# stays only if the worst distance under the buffer falls and no port
-# register under it moves beyond the port-skew bound of step 2. The step
-# runs only with NLPC_VT_CROSS=1 (top.mk's NLPC_TOP_CROSS; run record 012).
+# where every clock pin under the buffer is a crossing register's, or where
+# the buffer drives only registers and delay chains of step 2b (the other
+# registers under it move with it; setup and hold are judged at the end of
+# the stage): lane 12's reset register, 29.3 ps from its partners here and
+# 30.8 ps in flat timing, shares its leaf with three other registers, and
+# lane 14's with another register and a chain (run record 013). A swap stays only if the worst distance of the crossing
+# registers under the buffer falls and no port register under it moves
+# beyond the port-skew bound of step 2. The step runs only with
+# NLPC_VT_CROSS=1 (top.mk's NLPC_TOP_CROSS; run records 012 and 013).
 if {[info exists ::env(NLPC_VT_CROSS)] && $::env(NLPC_VT_CROSS) eq "1"} {
   source [file join [file dirname [file normalize [info script]]] cross.tcl]
   set slower_flavor {SL L L R}
@@ -431,6 +436,28 @@ if {[info exists ::env(NLPC_VT_CROSS)] && $::env(NLPC_VT_CROSS) eq "1"} {
       return ""
     }
     return $other
+  }
+  # Whether a buffer drives only clock pins of registers and the crossing
+  # step's delay chains (eco.tcl, step 2b)
+  proc leaf_driver {buffer} {
+    set net [[$buffer findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if {[string match eco_cross_delay_* [$load getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] ne "CLK" || [$master isBlock] || [string match ICG* [$master getName]]} {
+        return 0
+      }
+    }
+    return 1
   }
   # Distance of each register to its partners' windows, {name distance late}
   proc cross_state {names} {
@@ -473,9 +500,11 @@ if {[info exists ::env(NLPC_VT_CROSS)] && $::env(NLPC_VT_CROSS) eq "1"} {
         }
         set cone [clock_cone $buffer]
         set under [lmap pin $cone {string range $pin 0 end-4}]
-        if {[llength [lmap item $under {expr {[dict exists $cross $item] ? [continue] : $item}}]]} {
+        set under_cross [lmap item $under {expr {[dict exists $cross $item] ? $item : [continue]}}]
+        if {[llength $under_cross] < [llength $under] && ![leaf_driver $buffer]} {
           continue
         }
+        set under $under_cross
         set master [$buffer getMaster]
         set other [other_master $master [expr {$late ? $faster_flavor : $slower_flavor}]]
         if {$other eq ""} {
