@@ -69,7 +69,9 @@ placed or routed database and is not available before layout.
      - Tile budgets cover hold (inputs change from 0 ps, outputs hold
        60 ps). Tile views are written one corner per session without a
        driving cell on the clock. The top's tree is balanced to the routed
-       tile's insertion delay.
+       tile's insertion delay, and the top's registers on crossing paths
+       are then set against the clock windows of the tile registers behind
+       each port by ECO passes.
      - flat timing of the whole block at SS and FF, both modes (*layout*)
    * - R6
      - With one source point per bump at a 50 um pitch, the top's own drop
@@ -162,21 +164,23 @@ record 011 gave (both levels signed off).
      - Flat timing of the top with its 16 routed tiles (netlists and
        parasitics of both levels), SS and FF, ``func`` and ``shift``
        (``make flat-timing``)
-     - Setup +16.3 ps at SS, hold +5.9 ps at FF in both modes, met. The
-       top's own check against the tile's Liberty reads +13.9 ps of hold at
-       FF, 8 ps better than flat timing, as the finding expected; the flat
-       figure is the one that counts. The fix's aim that top and tile
-       registers on crossing paths agree within 30 ps is not met: pairs are
-       up to 64.3 ps apart at SS, though their means agree within 10.1 ps
-       (run record 011, section 6). Three trials of setting the crossing
-       registers against their tile partners in the ECO passes reached
-       49.4 ps at best, on databases that missed setup and slew, and were
-       not taken (run record 012).
+     - Setup +27.3 ps at SS, hold +7.8 ps at FF in both modes, met. The
+       top's own check against the tile's Liberty reads more hold than
+       flat timing at FF, as the finding expected; the flat figure is the
+       one that counts. The fix's aim that top and tile registers on
+       crossing paths agree within 30 ps is met: pairs are at most 27.2 ps
+       apart at SS and 24.8 ps at FF (7,760 pairs out, 640 back), after
+       three ECO passes that set the crossing registers against their tile
+       partners and route only the nets they change, and the final stage's
+       swaps (run record 013). Before them the signed-off top of run record
+       011 had pairs up to 64.3 ps apart, and the three trials of run
+       record 012, whose passes routed the whole block again, reached
+       49.4 ps at best.
    * - R6
      - ``signoff`` ir at both levels, bumps as points along the M9 straps
        under each pad; ``make check-ir-sum``
-     - Top 1.323% (VDD) and 1.393% (VSS), tile 0.337% and 0.329%; sums
-       1.660% and 1.722% against 3%.
+     - Top 1.323% (VDD) and 1.395% (VSS), tile 0.337% and 0.329%; sums
+       1.661% and 1.724% against 3% (run record 013).
    * - R7
      - Trial placements of both levels (run records 002 and 006) and the
        floorplan check

@@ -148,6 +148,18 @@ after the stage named. Cells are logic cells (no taps or fill).
      - n/a
      - 142,899 (die)
 
+   * - 013
+     - ``nlpc_top``
+     - three crossing passes that route only their changes, final swaps,
+       SIGNOFF PASS, flat crossing skew 27.2 ps
+     - +32.0
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 25,525
+     - 142,899 (die)
+
 2. Records
 ==========
 
@@ -177,3 +189,7 @@ after the stage named. Cells are logic cells (no taps or fill).
 * ``012-top-crossing-trials.rst``: the tile's clock windows, the ECO's
   crossing step and the final stage's crossing swaps, and three trials that
   did not reach 30 ps.
+* ``013-top-crossing-passes.rst``: clock arrivals moved by the full
+  route, the ECO's incremental route mode, three crossing passes, the
+  final stage's wider swap rule, and the top's SIGNOFF PASS with the
+  crossing registers within 30 ps of their tile partners.
