@@ -210,7 +210,21 @@ The project's own checks on the same databases:
 - The four-state reset simulation runs on the synthesized netlists, which
   these passes do not change; it was not run again.
 
-6. Result
+6. The committed flow, run again
+================================
+
+The three crossing passes and the final stage of commit b827a95 (flow as
+of ff45cba) were run again in an empty scratch work folder from the same
+second ECO pass (``make -o top-eco top-final``, 8 threads). The databases
+of all three passes (``5_5_cross1.odb``, ``5_5_cross2.odb``,
+``5_route.odb``) and the final ``6_final.odb``, DEF and netlist are byte
+for byte those signed off above; the extraction differs only in its date
+line and the GDS only in the date fields of its 175 library and structure
+records. So the passes, though they route incrementally, repeat exactly at
+a fixed thread count, and the signed-off layout comes from the committed
+flow.
+
+7. Result
 =========
 
 The top is signed off with its registers on paths across the tile

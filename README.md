@@ -26,7 +26,8 @@ than planned (see the open items). The RTL is frozen at 4e06a93. Top
 figures come from the databases written by the flow of commit ff45cba on
 2026-12-26 (route stage and first two ECO passes those of run record 011,
 three crossing passes and the final stage of ff45cba) and the sign-off run
-on them. Tile figures from run record 005, repeated at 41902bb.
+on them; the flow of b827a95, run again, gives the same databases byte for
+byte (run record 013, section 6). Tile figures from run record 005, repeated at 41902bb.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -142,9 +143,8 @@ when the content of their inputs changes. `build/` may be a link to a cache
 folder. `signoff run signoff/nlpc_top.toml -D top_work=FOLDER` judges a
 top built in another work folder.
 
-The test command, which CI runs (16 minutes 41 seconds beside sign-off
-runs on the same machine, 6 passed and 0 failed, on a fresh clone of
-ff45cba with an empty HOME):
+The test command, which CI runs (8 minutes 8 seconds, 6 passed and 0
+failed, on a fresh clone of b827a95 with an empty HOME):
 
 ```
 make ci
