@@ -229,12 +229,9 @@ check-scan: tile-cts top-cts
 
 # Every level from a clean checkout to GDS, the sign-off command at each,
 # then the project's own checks and the hand-off views. The bump points are
-# made again and must match the committed ones.
+# made again and must match the committed ones. After the tile's views, the
+# parts that don't depend on each other run side by side
+# (scripts/signoff_build.sh, logs in build/logs); make fails at the end if
+# any part failed.
 signoff: tile-final tile-views
-	signoff run signoff/nlpc_tile.toml --out build/signoff/nlpc_tile
-	$(MAKE) top-final top-bumps
-	git diff --exit-code signoff/nlpc_top.power.toml
-	signoff run signoff/nlpc_top.toml --out build/signoff/nlpc_top
-	# -k: every own check and the hand-off run, and make fails at the end
-	# if any check failed
-	$(MAKE) -k check-four-state check-scan check-ir-sum flat-timing handoff
+	scripts/signoff_build.sh

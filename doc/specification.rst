@@ -356,6 +356,11 @@ The plan's first estimate was a tile of about 52 x 115 um and a die of about
 004), and the die follows from the tile array, the channels, the south strip
 and the east column, at an aspect of 2:1.
 
+The outline of the frozen design is a limit of its own: ``nlpc_tile`` at most
+5,842 um2 of die (55.188 x 105.84 um, 58% utilization after placement) and
+``nlpc_top`` at most 142,900 um2 (534.6 x 267.3 um). Sign-off judges both as
+goals on the die area.
+
 8. Sizes and budgets
 ====================
 
@@ -364,6 +369,11 @@ top's own cells, about 413,000 placed cells in all. ``NUM_PAIRS`` is set
 within 14 to 28 so that the total comes nearest that figure. Synthesis at
 16, 20 and 24 pairs gave 1,338 cells a pair over about 2,180, so
 ``NUM_PAIRS`` is 17 (run record 001). The routed tile holds 25,144 cells.
+
+The planned counts are estimates, not limits. The size check has a ceiling of
+twice each level's planned count, 50,000 cells for the tile and 26,000 for
+the top's own cells, because synthesis settings alone move a count by about
+half.
 
 8.1 Tile boundary
 -----------------

@@ -25,3 +25,8 @@ ir_drop_pct = 0.5
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline of the frozen design: 55.188 x 105.84 um at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5842

@@ -82,3 +82,8 @@ figure = "die_aspect_ratio"
 value = "die_width_um / die_height_um"
 min = 1.99
 max = 2.01
+
+# Outline of the frozen design: 534.6 x 267.3 um, from 58% tile utilization
+[[goal]]
+figure = "die_area_um2"
+max = 142900

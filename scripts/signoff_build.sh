@@ -1,0 +1,109 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff_build.sh     The full sign-off build after the tile's views
+# ============================================================================
+#
+# usage: scripts/signoff_build.sh   (run by 'make signoff', from the root)
+#
+# Runs the parts of the sign-off build that don't depend on each other side
+# by side, each with its log in build/logs:
+#
+#   tile sign-off        signoff run signoff/nlpc_tile.toml
+#   top                  make top-final top-bumps, the bump points compared
+#                        with the committed ones, then side by side:
+#     top sign-off       signoff run signoff/nlpc_top.toml
+#     top scan shift     scripts/scan_shift.sh top
+#     flat timing        make flat-timing, then make handoff
+#   four-state reset     make check-four-state (after the top's synthesis)
+#   tile scan shift      scripts/scan_shift.sh tile
+#   IR sum               make check-ir-sum, once both sign-off runs ended
+#
+# Every part runs to its end whatever the others give; the script fails at
+# the end if any part failed, and prints each part's time and last lines.
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+logs=$root/build/logs
+mkdir -p "$logs"
+make=${MAKE:-make}
+# Each part's make runs its own stages one after another
+unset MAKEFLAGS MFLAGS MAKELEVEL
+
+declare -A started ended status
+
+# run NAME COMMAND...: runs the command with its output in build/logs/NAME.log
+run() {
+  local name=$1
+  shift
+  started[$name]=$(date +%s)
+  echo "signoff_build: $name started at $(date +%H:%M:%S)"
+  "$@" >"$logs/$name.log" 2>&1
+  local rc=$?
+  echo "signoff_build: $name ended at $(date +%H:%M:%S) with status $rc after $(( ($(date +%s) - started[$name]) / 60 )) min"
+  echo "$rc" >"$logs/$name.status"
+  return $rc
+}
+
+top_branch() {
+  run top_flow $make top-final top-bumps || return 1
+  run top_bumps_committed git diff --exit-code signoff/nlpc_top.power.toml || return 1
+  run signoff_top signoff run signoff/nlpc_top.toml --out build/signoff/nlpc_top &
+  local p1=$!
+  run scan_top scripts/scan_shift.sh top build/verif/scan &
+  local p2=$!
+  { run flat_timing $make flat-timing; run handoff $make handoff; } &
+  local p3=$!
+  wait $p1 $p2 $p3
+}
+
+rm -f "$logs"/*.status
+
+# The top's synthesis first, so that the four-state check and the top's
+# flow don't both start it
+run top_synth $make top-synth
+
+run signoff_tile signoff run signoff/nlpc_tile.toml --out build/signoff/nlpc_tile &
+tile_signoff=$!
+top_branch &
+top=$!
+run four_state $make check-four-state &
+four=$!
+run scan_tile scripts/scan_shift.sh tile build/verif/scan_tile &
+scan_tile=$!
+
+wait $tile_signoff $top $four $scan_tile
+run ir_sum $make check-ir-sum
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+failed=0
+echo
+echo "signoff_build: summary"
+for name in top_synth signoff_tile top_flow top_bumps_committed signoff_top scan_top \
+            flat_timing handoff four_state scan_tile ir_sum; do
+  if [ ! -f "$logs/$name.status" ]; then
+    echo "  $name: NOT RUN"
+    failed=1
+    continue
+  fi
+  rc=$(cat "$logs/$name.status")
+  echo "  $name: status $rc"
+  [ "$rc" = 0 ] || failed=1
+done
+echo
+for name in signoff_tile signoff_top; do
+  grep -E '^SIGNOFF ' "$logs/$name.log" 2>/dev/null | tail -1 | sed "s/^/  $name: /"
+done
+grep -E '^(FLAT|flat timing)' "$logs/flat_timing.log" 2>/dev/null | sed 's/^/  /'
+grep -E '^(SCAN|4STATE)' "$logs/scan_top.log" "$logs/scan_tile.log" "$logs/four_state.log" 2>/dev/null \
+  | grep -E 'PASS$|FAIL' | sed 's/^/  /'
+tail -3 "$logs/ir_sum.log" 2>/dev/null | sed 's/^/  /'
+if [ $failed = 0 ]; then
+  echo "signoff_build: PASS"
+else
+  echo "signoff_build: FAIL"
+  exit 1
+fi
