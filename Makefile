@@ -217,9 +217,16 @@ doc-images: tile-picture top-report top-picture
 # Own checks and the full sign-off build
 # =============================================================================
 
-.PHONY: check-four-state check-scan check-ir-sum signoff
+.PHONY: check-four-state check-scan check-ir-sum check-power-corners signoff
 check-ir-sum:
 	python3 scripts/ir_sum.py --top build/signoff/nlpc_top/report.json --tile build/signoff/nlpc_tile/report.json
+
+# Workload power of both levels and the whole block at SS, TT and FF, one
+# openroad session at a time, with the activity of each level's sign-off run
+POWER_OUT ?= $(CURDIR)/build/power
+
+check-power-corners:
+	FLOW_HOME=$(FLOW_HOME) POWER_TILE_VIEWS=$(TILE_VIEWS) scripts/power_corners.sh $(POWER_OUT)
 
 check-four-state: tile-synth top-synth
 	scripts/four_state.sh

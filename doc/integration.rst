@@ -60,6 +60,31 @@ The macro is fed from bumps over its area at a 50 um pitch for each rail,
 landing on its M9 straps. Its static IR drop share is 2.5% from bump to tile
 pin and 0.5% inside each tile. The SRAM is counted at 4 mW.
 
+4.1 Workload power
+------------------
+
+The following table gives the power at each corner with the toggle activity
+of the sustained workload run (``clk`` at 1 GHz, ``hclk`` at 400 MHz), and
+the current on the block's one core supply VDD, returned on VSS (run record
+014). The block's power is that of the top's own cells, 16 tiles and the
+SRAM. The SRAM is taken at the specification's 4 mW at every corner, an
+estimate, because the kit's model is a typical view alone. All three corners
+use the routed parasitics of the kit's one nominal RC corner, so wire
+capacitance and resistance do not follow the corner.
+
+====== ====== =========== ======== ========= ====== ======== ========
+Corner VDD    Temperature Tile     Top cells SRAM   Block    Current
+====== ====== =========== ======== ========= ====== ======== ========
+SS     0.63 V 100 C       10.51 mW 19.92 mW  4 mW   192.1 mW 305.0 mA
+TT     0.70 V 25 C        12.64 mW 24.47 mW  4 mW   230.7 mW 329.5 mA
+FF     0.77 V 0 C         16.82 mW 32.05 mW  4 mW   305.1 mW 396.3 mA
+====== ====== =========== ======== ========= ====== ======== ========
+
+The clock trees take about 15% of the block's power at each corner, 38% to
+40% of the top's own cells and 12% to 13% of a tile's. Sign-off's power run
+at TT gives 233.5 mW for the block, because it counts the SRAM's Liberty
+power of 2.8 mW as well as the 4 mW.
+
 5. Software
 ===========
 
@@ -83,3 +108,22 @@ Chain        Flip-flops
 16, 17       the top's ``clk`` flip-flops
 18           the top's ``hclk`` flip-flops
 ============ ============================================
+
+7. Tile timing view
+===================
+
+In the hand-off run of the clean build (run record 014), ``make
+check-tile-liberty`` timed the five worst func-mode paths each way between top
+and tile registers both flat and with the tile's Liberty view. The view is
+optimistic by up to 37.6 ps, except for setup out of the tiles, where it is
+pessimistic. The following table gives the largest difference at each corner,
+Liberty slack less flat slack, so a positive figure is optimistic.
+
+======= ======= ================ ================
+Corner  Check   Into the tiles   Out of the tiles
+======= ======= ================ ================
+SS      setup   +37.6 ps         -19.8 ps
+SS      hold    +25.0 ps         +28.6 ps
+FF      setup   +20.2 ps         -9.4 ps
+FF      hold    +13.5 ps         +15.4 ps
+======= ======= ================ ================

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# check_floorplan.py   Placed tile against its floorplan and scan targets
+# check_floorplan.py   Placed tile or top against its floorplan targets
 # =============================================================================
 
 import argparse
@@ -19,6 +19,12 @@ LOWEST_LAYER = "M1"
 HIGHEST_LAYER = "M6"
 SUPPLY_LAYER = "M6"
 CHAINS = [("scan_in", "scan_out")]
+
+# Targets of the top (Specification, section 7.2): both data buses on the
+# south edge, each from west to east in index order, which is the
+# neighbors' order
+TOP_HIGHEST_LAYER = "M7"
+TOP_BUSES = [("in_data", 256), ("out_data", 640)]
 
 # Facts read from the database in OpenROAD, one per line
 DUMP = r"""
@@ -66,7 +72,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-foreach net [$block getNets] {
+foreach net [expr {$::env(CHECK_WIRES) ? [$block getNets] : {}}] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
@@ -177,11 +183,12 @@ def layer_number(name):
     return int(match.group(1)) if match else None
 
 
-def read_database(odb, openroad):
+def read_database(odb, openroad, level):
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
         script.write(DUMP)
-    env = dict(os.environ, CHECK_ODB=odb,
-               CHECK_CHAINS=" ".join(f"{a} {b}" for a, b in CHAINS))
+    chains = CHAINS if level == "tile" else []
+    env = dict(os.environ, CHECK_ODB=odb, CHECK_WIRES="1" if level == "tile" else "0",
+               CHECK_CHAINS=" ".join(f"{a} {b}" for a, b in chains))
     try:
         run = subprocess.run([openroad, "-no_init", "-no_splash", "-exit", script.name],
                              capture_output=True, text=True, env=env, timeout=600)
@@ -194,13 +201,44 @@ def read_database(odb, openroad):
     return lines
 
 
+# Bits of one bus that are missing, off the south edge or out of order
+def bus_order(pins, die, dbu, bus, width):
+    faults = []
+    shapes = {}
+    for name, _, layer, box in pins:
+        match = re.fullmatch(re.escape(bus) + r"\[(\d+)\]", name)
+        if match and layer != "none":
+            shapes.setdefault(int(match.group(1)), []).append(box)
+    missing = [bit for bit in range(width) if bit not in shapes]
+    extra = sorted(bit for bit in shapes if bit >= width)
+    several = [bit for bit in sorted(shapes) if len(shapes[bit]) > 1]
+    off_edge = [bit for bit in sorted(shapes) if any(box[1] != die[1] for box in shapes[bit])]
+    if missing:
+        faults.append(f"{len(missing)} {bus} bits have no pin: {', '.join(map(str, missing[:8]))}")
+    if extra:
+        faults.append(f"{bus} has bits beyond {width - 1}: {', '.join(map(str, extra[:8]))}")
+    if several:
+        faults.append(f"{len(several)} {bus} bits have more than one pin shape: {', '.join(map(str, several[:8]))}")
+    if off_edge:
+        faults.append(f"{len(off_edge)} {bus} bits are not on the south edge: {', '.join(map(str, off_edge[:8]))}")
+    placed = [bit for bit in range(width) if bit in shapes]
+    centres = [(shapes[bit][0][0] + shapes[bit][0][2]) / 2 for bit in placed]
+    disorder = [f"{placed[i]} at {centres[i] / dbu:.3f} um, {placed[i + 1]} at {centres[i + 1] / dbu:.3f} um"
+                for i in range(len(placed) - 1) if centres[i + 1] <= centres[i]]
+    if disorder:
+        faults.append(f"{len(disorder)} {bus} bits are not west of the next bit: {'; '.join(disorder[:4])}")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--level", choices=("tile", "top"), default="tile")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", ""))
     parser.add_argument("--openroad", default="openroad")
     args = parser.parse_args()
+    highest_layer = HIGHEST_LAYER if args.level == "tile" else TOP_HIGHEST_LAYER
 
     faults = []
     report = []
@@ -209,22 +247,22 @@ def main():
     if not os.path.isfile(args.config):
         sys.exit(f"check_floorplan: FAIL, no config {args.config}")
     settings = read_config(args.config)
-    for name, wanted in (("MIN_ROUTING_LAYER", None), ("MAX_ROUTING_LAYER", HIGHEST_LAYER)):
+    for name, wanted in (("MIN_ROUTING_LAYER", None), ("MAX_ROUTING_LAYER", highest_layer)):
         value = settings.get(name)
         number = layer_number(value)
         if number is None:
             faults.append(f"config: {name} is '{value}', not a metal layer")
         elif wanted and value != wanted:
-            faults.append(f"config: {name} is {value}, the tile routes up to {wanted}")
-        elif number < layer_number(LOWEST_LAYER) or number > layer_number(HIGHEST_LAYER):
-            faults.append(f"config: {name} is {value}, outside {LOWEST_LAYER} to {HIGHEST_LAYER}")
+            faults.append(f"config: {name} is {value}, the {args.level} routes up to {wanted}")
+        elif number < layer_number(LOWEST_LAYER) or number > layer_number(highest_layer):
+            faults.append(f"config: {name} is {value}, outside {LOWEST_LAYER} to {highest_layer}")
     report.append(f"routing layers  {settings.get('MIN_ROUTING_LAYER')} to "
                   f"{settings.get('MAX_ROUTING_LAYER')}")
 
     # Database
     if not os.path.isfile(args.odb):
         sys.exit(f"check_floorplan: FAIL, no database {args.odb}")
-    lines = read_database(args.odb, args.openroad)
+    lines = read_database(args.odb, args.openroad, args.level)
     die = core = None
     cell_area = 0.0
     flops = 0
@@ -255,11 +293,24 @@ def main():
             unplaced += 1
     if die is None or core is None:
         sys.exit("check_floorplan: FAIL, no die or core area in the database")
+    report.append(f"die             {(die[2] - die[0]) / dbu:.3f} x {(die[3] - die[1]) / dbu:.3f} um")
+    high = sorted(l for l in wire_layers if (layer_number(l) or 0) > layer_number(highest_layer))
+    if high:
+        faults.append(f"signal wires on {', '.join(high)}, above {highest_layer}")
+
+    # Bus order along the south edge
+    if args.level == "top":
+        signal_pins = [p for p in pins if p[1] not in ("POWER", "GROUND")]
+        for bus, width in TOP_BUSES:
+            bus_faults = bus_order(signal_pins, die, dbu, bus, width)
+            faults += bus_faults
+            state = "faults below" if bus_faults else "west to east by index on the south edge"
+            report.append(f"{bus:<15} {width} bits, {state}")
+        return verdict(report, faults)
 
     # Utilization of the core by cells and taps
     core_area = float(core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * cell_area / core_area
-    report.append(f"die             {(die[2] - die[0]) / dbu:.3f} x {(die[3] - die[1]) / dbu:.3f} um")
     report.append(f"utilization     {utilization:.1f}% (target {UTILIZATION_PCT:.0f} +- {UTILIZATION_TOLERANCE:.0f})")
     if abs(utilization - UTILIZATION_PCT) > UTILIZATION_TOLERANCE:
         faults.append(f"utilization {utilization:.1f}% is outside {UTILIZATION_PCT} +- {UTILIZATION_TOLERANCE}")
@@ -283,11 +334,6 @@ def main():
     if any(layer != SUPPLY_LAYER for layer in supply_layers):
         faults.append(f"supply pins on {', '.join(supply_layers)}, not only {SUPPLY_LAYER}")
 
-    # No signal wire above the top routing layer
-    high = sorted(l for l in wire_layers if (layer_number(l) or 0) > layer_number(HIGHEST_LAYER))
-    if high:
-        faults.append(f"signal wires on {', '.join(high)}, above {HIGHEST_LAYER}")
-
     # Scan chains through every flop
     chained = 0
     for in_port, out_port in CHAINS:
@@ -302,6 +348,10 @@ def main():
     if chained != flops:
         faults.append(f"chains hold {chained} of {flops} flops")
 
+    return verdict(report, faults)
+
+
+def verdict(report, faults):
     for line in report:
         print(f"check_floorplan: {line}")
     for fault in faults:

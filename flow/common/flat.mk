@@ -103,3 +103,61 @@ flat-timing: flat-libraries
 	  [ $$count -eq 0 ] || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "flat timing: PASS"; else echo "flat timing: FAIL"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Tile Liberty against flat timing
+# ----------------------------------------------------------------------------
+
+# The worst paths across the tile ports in func mode, timed flat and again on
+# the top with the tile's Liberty view as the top's flow reads it, one sta
+# session at a time (scripts/tile_liberty_check.tcl). The flat session of a
+# corner takes about as long as a flat timing run of it.
+LIBERTY_CHECK_WORK    ?= $(FLAT_ROOT)/build/liberty_check
+LIBERTY_CHECK_VIEWS   ?= $(FLAT_ROOT)/build/nlpc_top/views
+LIBERTY_CHECK_CORNERS ?= slow fast
+LIBERTY_CHECK_PATHS   ?= 5
+
+.PHONY: check-tile-liberty
+
+liberty-check-run-%:
+	@mkdir -p $(LIBERTY_CHECK_WORK)/$(word 2,$(subst _, ,$*))
+	@echo "liberty check: $* started at $$(date +%H:%M)"
+	@LIBERTY_CHECK_VIEW=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_MODE=func \
+	  LIBERTY_CHECK_OUT=$(LIBERTY_CHECK_WORK)/$(word 2,$(subst _, ,$*)) LIBERTY_CHECK_PATHS=$(LIBERTY_CHECK_PATHS) \
+	  LIBERTY_CHECK_TILE_LIB=$(LIBERTY_CHECK_VIEWS)/nlpc_tile_$(word 2,$(subst _, ,$*)).lib \
+	  FLAT_OUT=$(LIBERTY_CHECK_WORK)/$(word 2,$(subst _, ,$*))/flat \
+	  FLAT_LIBS=$(LIBERTY_CHECK_WORK)/libraries_$(word 2,$(subst _, ,$*)).txt \
+	  FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SDC=$(FLAT_SDC) \
+	  /usr/bin/time -f "time_s=%e peak_kb=%M" -o $(LIBERTY_CHECK_WORK)/$(word 2,$(subst _, ,$*))/$(word 1,$(subst _, ,$*))_resources.txt \
+	  timeout $(FLAT_TIME_LIMIT) sta -threads $(FLAT_THREADS) -no_init -no_splash -exit $(FLAT_ROOT)/scripts/tile_liberty_check.tcl \
+	  > $(LIBERTY_CHECK_WORK)/$(word 2,$(subst _, ,$*))/$(word 1,$(subst _, ,$*)).log 2>&1; \
+	  echo "exit=$$?" >> $(LIBERTY_CHECK_WORK)/$(word 2,$(subst _, ,$*))/$(word 1,$(subst _, ,$*))_resources.txt
+
+# Each session must leave its summary and end cleanly, and the liberty
+# session of a corner runs only after its flat session passed.
+check-tile-liberty:
+	@for corner in $(LIBERTY_CHECK_CORNERS); do \
+	  test -s $(LIBERTY_CHECK_VIEWS)/nlpc_tile_$$corner.lib || \
+	    { echo "LIBERTY $$corner result=FAIL (no tile view $(LIBERTY_CHECK_VIEWS)/nlpc_tile_$$corner.lib)"; \
+	      echo "tile liberty check: FAIL"; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory flat-libraries FLAT_WORK=$(LIBERTY_CHECK_WORK)
+	@status=0; \
+	for corner in $(LIBERTY_CHECK_CORNERS); do \
+	  dir=$(LIBERTY_CHECK_WORK)/$$corner; \
+	  rm -rf $$dir; \
+	  for view in flat liberty; do \
+	    $(MAKE) --no-print-directory -j1 liberty-check-run-$${view}_$$corner; \
+	    usage=$$(awk -F'[= ]' '/^time_s=/ {printf "time=%.0fs peak=%.1fGB", $$2, $$4 / 1048576}' $$dir/$${view}_resources.txt 2>/dev/null); \
+	    if ! grep -q '^LIBERTY .* result=' $$dir/$${view}_summary.txt 2>/dev/null; then \
+	      echo "LIBERTY $$corner $$view result=FAIL (no summary, see $$dir/$$view.log) $$usage"; status=1; break; \
+	    fi; \
+	    echo "$$(cat $$dir/$${view}_summary.txt) $$usage"; \
+	    if ! grep -q 'result=PASS' $$dir/$${view}_summary.txt || ! grep -q '^exit=0$$' $$dir/$${view}_resources.txt; then \
+	      status=1; break; \
+	    fi; \
+	  done; \
+	  test -s $$dir/table.txt && cat $$dir/table.txt; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "tile liberty check: PASS"; else echo "tile liberty check: FAIL"; exit 1; fi

@@ -198,15 +198,36 @@ top-final: top-cross
 	  --extra $(NLPC_TOP_TILE_GDS) $(NLPC_TOP_FLOW)/vt.tcl $(NLPC_TOP_FLOW)/cross.tcl $(NLPC_TOP_TILE_WINDOWS)
 
 # Views for integration: both levels' GDS, LEF, netlists and parasitics,
-# the tile's Liberty, the top's pin order and the flat timing reports
-NLPC_HANDOFF      = $(NLPC_TOP_ROOT)/build/handoff
-NLPC_TILE_RESULTS = $(NLPC_TOP_ROOT)/build/nlpc_tile/results/asap7/nlpc_tile/base
+# the tile's Liberty, the top's pin order, the top's constraints of each
+# mode at the slow and fast corners with the clock arrivals their port
+# budgets rest on, and the flat timing reports. The floorplan check holds
+# both data buses in the neighbors' order on the final database. Each
+# constraints file is read again in a session of its own, without the
+# sign-off helper, and must give each clock's and each port's slack as the
+# project's constraints do, within NLPC_HANDOFF_SLACK_PS.
+NLPC_HANDOFF          = $(NLPC_TOP_ROOT)/build/handoff
+NLPC_HANDOFF_WORK     = $(NLPC_TOP_WORK)/handoff
+NLPC_HANDOFF_SLACK_PS = 0.5
+NLPC_HANDOFF_SDC      = $(foreach mode,func shift,$(foreach corner,slow fast,nlpc_top_$(mode)_$(corner).sdc))
+NLPC_TILE_RESULTS     = $(NLPC_TOP_ROOT)/build/nlpc_tile/results/asap7/nlpc_tile/base
 
 .PHONY: handoff
 handoff: top-final
-	@rm -rf $(NLPC_HANDOFF) && mkdir -p $(NLPC_HANDOFF)
+	@rm -rf $(NLPC_HANDOFF) $(NLPC_HANDOFF_WORK) && mkdir -p $(NLPC_HANDOFF) $(NLPC_HANDOFF_WORK)
+	python3 $(NLPC_TOP_ROOT)/scripts/check_floorplan.py --level top --odb $(NLPC_TOP_RESULTS)/6_final.odb \
+	  --config $(NLPC_TOP_FLOW)/config.mk
 	HANDOFF_DIR=$(NLPC_HANDOFF) $(NLPC_TOP_FINAL_MAKE) run RUN_SCRIPT=$(NLPC_TOP_FLOW)/handoff.tcl \
-	  RUN_LOG_NAME_STEM=7_handoff > $(NLPC_TOP_WORK)/handoff.log 2>&1 || { tail -20 $(NLPC_TOP_WORK)/handoff.log; exit 1; }
+	  RUN_LOG_NAME_STEM=7_handoff > $(NLPC_HANDOFF_WORK)/handoff.log 2>&1 || { tail -20 $(NLPC_HANDOFF_WORK)/handoff.log; exit 1; }
+	@for mode in func shift; do for corner in slow fast; do \
+	  for step in sdc sdc_check; do \
+	    log=$(NLPC_HANDOFF_WORK)/$${step}_$${mode}_$$corner.log; \
+	    HANDOFF_DIR=$(NLPC_HANDOFF) HANDOFF_WORK=$(NLPC_HANDOFF_WORK) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	      HANDOFF_SLACK_PS=$(NLPC_HANDOFF_SLACK_PS) $(NLPC_TOP_FINAL_MAKE) run \
+	      RUN_SCRIPT=$(NLPC_TOP_FLOW)/handoff_$$step.tcl RUN_LOG_NAME_STEM=7_handoff_$${step}_$${mode}_$$corner \
+	      > $$log 2>&1 || { tail -30 $$log; echo "handoff: $$step $$mode $$corner failed, see $$log"; exit 1; }; \
+	  done; \
+	  grep "^handoff_sdc_check" $(NLPC_HANDOFF_WORK)/sdc_check_$${mode}_$$corner.log; \
+	done; done
 	cp $(NLPC_TOP_RESULTS)/6_final.gds $(NLPC_HANDOFF)/nlpc_top.gds
 	cp $(NLPC_TOP_RESULTS)/6_final.v $(NLPC_HANDOFF)/nlpc_top.v
 	cp $(NLPC_TOP_RESULTS)/6_final.spef $(NLPC_HANDOFF)/nlpc_top.spef
@@ -217,10 +238,16 @@ handoff: top-final
 	  $(NLPC_TOP_TILE_ABSTRACT)/nlpc_tile_fast.lib $(NLPC_HANDOFF)/
 	@if [ -d $(NLPC_TOP_ROOT)/build/flat ]; then cp -r $(NLPC_TOP_ROOT)/build/flat $(NLPC_HANDOFF)/flat_timing; \
 	  else echo "handoff: no flat timing reports in build/flat"; exit 1; fi
+	@for corner in slow fast; do \
+	  table=$(NLPC_TOP_ROOT)/build/liberty_check/$$corner/table.txt; \
+	  test -s $$table || { echo "handoff: no tile Liberty comparison at $$table"; exit 1; }; \
+	  cp $$table $(NLPC_HANDOFF)/nlpc_tile_$${corner}_against_flat.txt; \
+	done
 	cd $(NLPC_HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@for file in nlpc_top.gds nlpc_top.lef nlpc_top.v nlpc_top.spef nlpc_top_pins.csv \
+	  $(NLPC_HANDOFF_SDC) nlpc_top_clock_arrival.csv \
 	  nlpc_tile.gds nlpc_tile.lef nlpc_tile.v nlpc_tile.spef \
-	  nlpc_tile_slow.lib nlpc_tile_fast.lib; do \
+	  nlpc_tile_slow.lib nlpc_tile_fast.lib nlpc_tile_slow_against_flat.txt nlpc_tile_fast_against_flat.txt; do \
 	  test -s $(NLPC_HANDOFF)/$$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
 	@echo "handoff: views in $(NLPC_HANDOFF)"
 
@@ -243,6 +270,25 @@ top-report: top-place
 	  $(NLPC_TOP_FLOW_MAKE) run RUN_SCRIPT=$(NLPC_TOP_FLOW)/report.tcl RUN_LOG_NAME_STEM=3_9_report OR_ARGS=-gui \
 	  > $(NLPC_TOP_WORK)/report_place.log 2>&1
 	@cat $(NLPC_TOP_WORK)/report_place.txt
+
+# Cells of the final database by the step that added them, and the hold
+# buffers by launching and capturing group, with the worst hold path
+# through each at FF in each mode (flow/nlpc_top/hold_report.tcl)
+NLPC_TOP_HOLD_REPORT = $(NLPC_TOP_WORK)/hold_report
+
+.PHONY: top-hold-report
+top-hold-report:
+	@mkdir -p $(NLPC_TOP_HOLD_REPORT)
+	python3 $(NLPC_TOP_ROOT)/scripts/cell_groups.py $(NLPC_TOP_RESULTS)/6_final.v | tee $(NLPC_TOP_HOLD_REPORT)/cells.txt
+	@for mode in func shift; do \
+	  HOLD_ODB=$(NLPC_TOP_RESULTS)/6_final.odb HOLD_SPEF=$(NLPC_TOP_RESULTS)/6_final.spef HOLD_MODE=$$mode \
+	    HOLD_OUT=$(NLPC_TOP_HOLD_REPORT)/paths_$$mode.tsv $(NLPC_TOP_FINAL_MAKE) run \
+	    RUN_SCRIPT=$(NLPC_TOP_FLOW)/hold_report.tcl RUN_LOG_NAME_STEM=7_hold_report_$$mode \
+	    > $(NLPC_TOP_HOLD_REPORT)/$$mode.log 2>&1 || { tail -20 $(NLPC_TOP_HOLD_REPORT)/$$mode.log; exit 1; }; \
+	  grep "^hold_report:" $(NLPC_TOP_HOLD_REPORT)/$$mode.log; \
+	done
+	python3 $(NLPC_TOP_ROOT)/scripts/hold_groups.py $(NLPC_TOP_HOLD_REPORT)/paths_func.tsv \
+	  $(NLPC_TOP_HOLD_REPORT)/paths_shift.tsv | tee $(NLPC_TOP_HOLD_REPORT)/groups.txt
 
 # Bump feed points for the sign-off configuration's [power] table
 top-bumps: top-floorplan
