@@ -5,72 +5,140 @@ Scilly-NLPC Integration Notes
 1. Hand-off views
 =================
 
-The block is delivered as one hard macro, ``nlpc_top``, with the views listed
-in the following table. ``make handoff`` rebuilds every view from this
-repository and collects them in ``build/handoff`` with their SHA-256 sums.
-The tile's views serve the macro's own top level and flat timing.
+The block is delivered as one hard macro, ``nlpc_top``, of 534.6 x 267.3 um
+with the views listed in the following table. ``make handoff`` rebuilds
+every view from this repository and collects them in ``build/handoff`` with
+their SHA-256 sums. The tile's views serve the macro's own top level and flat
+timing. The figures in these notes come from the clean sign-off build of
+run record 014.
 
-=========================== ==================================================
-View                        Contents
-=========================== ==================================================
-GDS                         ``nlpc_top`` and ``nlpc_tile``
-LEF                         abstracts of ``nlpc_top`` and ``nlpc_tile``
-Liberty                     ``nlpc_tile`` at SS and FF, one corner a file
-Netlists                    routed netlists of both levels
-SPEF                        extracted parasitics of both levels
-SDC                         ``constraints/nlpc_top.sdc``, modes ``func`` and
-                            ``shift``
-Pin order                   ``nlpc_top_pins.csv``, by edge and position, as
-                            placed; ``doc/interface.rst``, section 1.1
-Flat timing                 reports of the whole block at SS and FF
-=========================== ==================================================
-
-Figures that rest on the SRAM's typical-only timing view are estimates: the
-kit's ``fakeram_256x128`` has one Liberty view, which is derated by 10% at
-every corner.
+=========================================== ==================================================
+View                                        Contents
+=========================================== ==================================================
+``nlpc_top.gds``, ``nlpc_tile.gds``         layout of both levels
+``nlpc_top.lef``, ``nlpc_tile.lef``         abstracts, every routing layer obstructed
+``nlpc_top.v``, ``nlpc_tile.v``             routed netlists
+``nlpc_top.spef``, ``nlpc_tile.spef``       extracted parasitics, nominal RC
+``nlpc_tile_slow.lib``, ``_fast.lib``       tile timing at SS and FF, one corner a file
+``nlpc_tile_*_against_flat.txt``            the tile views against flat timing (section 8)
+``nlpc_top_func_slow.sdc`` and three more   constraints of modes ``func`` and ``shift`` at SS
+                                            and FF, every figure resolved (section 3.2)
+``nlpc_top_clock_arrival.csv``              clock arrivals that those constraints rest on
+``nlpc_top_pins.csv``                       one row a port bit (section 2.2)
+``flat_timing/``                            flat timing of the whole block at SS and FF,
+                                            setup and hold, both modes
+=========================================== ==================================================
 
 2. Placement in the chip
 ========================
 
+2.1 Neighbors and layers
+------------------------
+
 The macro abuts the framer and the pulse shaper along its south edge, where
-``in_data`` and ``out_data`` leave in the neighbors' order (symbol index
-ascending, x before y, I before Q, LSB first), each bus spread evenly over
-the width of the tile array on its own layer. The AHB-Lite pins are on the
-north edge above the east column, and the scan and test pins on the west
-edge. The macro uses M1 to M7 for signals and M8 and M9 for power alone, so
-the chip may route over it on layers above M9 only.
+``in_data`` and ``out_data`` leave in the neighbors' order. The AHB-Lite pins
+are on the north edge above the east column, and the scan and test pins on
+the west edge. The macro routes signals on M1 to M7 and carries its power
+grid on M8 and M9. Its abstract obstructs M1 to M9 over the whole core,
+so the chip must not route over the macro below M9, and it connects the
+supplies only through the bumps over the macro (section 4). The pins are
+on M3 and M5 at the south and north edges and on M4 at the west edge.
 
-3. Clocks and resets
-====================
+2.2 Pin order
+-------------
 
-``clk`` must reach the macro's clock pin with the chip's own insertion delay
-balanced to the framer's and the pulse shaper's registers, because the port
-budgets (400 ps input, 450 ps output) count from the mean clock arrival at
-the macro's registers. ``hclk`` is asynchronous to ``clk``. Both clocks must
-run during reset for the minimum lengths in the specification (section 5).
+``nlpc_top_pins.csv`` lists every port bit with its direction, edge, layer
+and position along the edge. ``in_data`` comes first and then ``out_data``,
+each in index order, which is the neighbors' order (symbol index ascending,
+x before y, I before Q, LSB first). The other ports follow by edge. The
+floorplan check of the hand-off fails if either bus leaves that order from
+west to east.
 
-``rst_n`` may be asserted and released at any time. ``hresetn`` must be
-released synchronously to ``hclk``, as AHB-Lite defines it. The framer words
-at the first three ``clk`` edges after ``rst_n`` rises are ignored.
+3. Clocks, timing and resets
+============================
+
+3.1 Clock insertion
+-------------------
+
+The port budgets count from the mean clock arrival at the macro's
+registers, so the chip must balance the framer's and the pulse shaper's
+registers against the insertion delays in the following table, measured on
+the signed-off layout from the clock pins. ``clk`` is balanced to the
+tiles' own insertion, which is why its latency is long.
+
+======== ======================= =======================
+Clock    Mean arrival at SS      Mean arrival at FF
+======== ======================= =======================
+``clk``  742.4 ps                449.5 ps
+``hclk`` 144.2 ps                82.0 ps
+======== ======================= =======================
+
+3.2 Port budgets
+----------------
+
+The budgets are given in the following table, in ps, against the mean clock
+arrival of the clock named. The hold budgets are 0 ps for every input and
+output. The constraint files of the hand-off hold the same budgets with the
+clock arrival at one reference register added, so that they read with
+propagated clocks in any timer. Each file is valid at its own corner only,
+because the reference register's arrival differs between SS and FF.
+
+=========================================== ======= ===================
+Ports                                       Clock   Setup budget
+=========================================== ======= ===================
+``in_data``, ``in_valid``, ``in_swap``      clk     400 ps input delay
+``out_data``, ``out_valid``                 clk     450 ps output delay
+AHB-Lite inputs                             hclk    1,100 ps input delay
+AHB-Lite outputs                            hclk    1,100 ps output delay
+``scan_in[17:0]``, ``scan_out[17:0]``       clk     a quarter period
+``scan_in[18]``, ``scan_out[18]``           hclk    a quarter period
+=========================================== ======= ===================
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded
+with 5 fF. ``rst_n`` has 1 ns from the pin to its synchronizers, and the two
+clocks are asynchronous to each other.
+
+3.3 Resets
+----------
+
+The resets are given in the following table. Both clocks must run during
+either reset.
+
+=========== =============================== ==============================================
+Reset       Minimum length                  Release
+=========== =============================== ==============================================
+``rst_n``   8 ``clk`` and 4 ``hclk``        any time; framer words at the first 3 ``clk``
+            periods, 10 ns                  edges after it are ignored, the 4th is taken
+                                            (the 5th after metastability)
+``hresetn`` 16 ``hclk`` periods, 40 ns      synchronously to ``hclk``, as AHB-Lite defines
+                                            it; an address phase at the first edge after
+                                            release is taken
+=========== =============================== ==============================================
 
 4. Power
 ========
 
-The macro is fed from bumps over its area at a 50 um pitch for each rail,
-landing on its M9 straps. Its static IR drop share is 2.5% from bump to tile
-pin and 0.5% inside each tile. The SRAM is counted at 4 mW.
+4.1 Supply and grid
+-------------------
 
-4.1 Workload power
+The macro has one core supply, VDD, returned on VSS. It is fed from bumps
+over its area at a 50 um pitch for each rail, landing on its M9 straps, as
+``signoff/nlpc_top.power.toml`` lists them. Static IR drop is shared as 2.5%
+from bump to tile pin and 0.5% inside each tile. The signed-off layout
+drops 1.323% on VDD and 1.395% on VSS at the top and 0.337% and 0.329% inside
+a tile (run record 014).
+
+4.2 Workload power
 ------------------
 
 The following table gives the power at each corner with the toggle activity
 of the sustained workload run (``clk`` at 1 GHz, ``hclk`` at 400 MHz), and
-the current on the block's one core supply VDD, returned on VSS (run record
-014). The block's power is that of the top's own cells, 16 tiles and the
-SRAM. The SRAM is taken at the specification's 4 mW at every corner, an
-estimate, because the kit's model is a typical view alone. All three corners
-use the routed parasitics of the kit's one nominal RC corner, so wire
-capacitance and resistance do not follow the corner.
+the current on VDD (run record 014). The block's power is that of the top's
+own cells, 16 tiles and the SRAM. The SRAM is taken at the specification's
+4 mW at every corner, an estimate, because the kit's model is a typical
+view alone. All three corners use the routed parasitics of the kit's one
+nominal RC corner, so wire capacitance and resistance do not follow the
+corner.
 
 ====== ====== =========== ======== ========= ====== ======== ========
 Corner VDD    Temperature Tile     Top cells SRAM   Block    Current
@@ -109,15 +177,25 @@ Chain        Flip-flops
 18           the top's ``hclk`` flip-flops
 ============ ============================================
 
-7. Tile timing view
+7. The SRAM's view
+==================
+
+The kit's ``fakeram_256x128`` has one Liberty view, at the typical corner.
+It is derated by 10% either way at every corner, so the timing of the
+SRAM's own paths at SS and FF is an estimate. Its power is likewise taken
+from the typical view (sign-off) or as the specification's 4 mW (section
+4.2), and its layout is an abstract that carries pins and obstructions
+alone.
+
+8. Tile timing view
 ===================
 
-In the hand-off run of the clean build (run record 014), ``make
-check-tile-liberty`` timed the five worst func-mode paths each way between top
-and tile registers both flat and with the tile's Liberty view. The view is
-optimistic by up to 37.6 ps, except for setup out of the tiles, where it is
-pessimistic. The following table gives the largest difference at each corner,
-Liberty slack less flat slack, so a positive figure is optimistic.
+``make check-tile-liberty`` timed the five worst func-mode paths each way
+between top and tile registers both flat and with the tile's Liberty view
+(run record 014). The view is optimistic by up to 37.6 ps, except for setup
+out of the tiles, where it is pessimistic. The following table gives the
+largest difference at each corner, Liberty slack less flat slack, so a
+positive figure is optimistic.
 
 ======= ======= ================ ================
 Corner  Check   Into the tiles   Out of the tiles
@@ -127,3 +205,24 @@ SS      hold    +25.0 ps         +28.6 ps
 FF      setup   +20.2 ps         -9.4 ps
 FF      hold    +13.5 ps         +15.4 ps
 ======= ======= ================ ================
+
+The clock-to-output arcs of the views carry the tile's 5% derate, which the
+top applies again, and the early arcs are built from the late path, so
+flat timing is the check that binds at the tile boundary, and it passes
+(run record 014). The macro's own sign-off reads the tile through these
+views, so its slack on paths across the tile boundary is the views' and not
+the layout's.
+
+9. Not checked
+==============
+
+The following were not checked for the hand-off.
+
+- Signal integrity and crosstalk delay, and electromigration (ASAP7's
+  technology files give no current limits).
+- Antenna rules, which the kit does not define.
+- Timing at corners other than SS and FF, and with parasitics other than
+  the nominal RC extraction.
+- The SRAM's own timing and power at SS and FF (section 7).
+- Power in shift mode, glitch power and the effect of IR drop on delay.
+- Shift mode through the tile views (section 8 covers func mode).

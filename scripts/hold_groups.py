@@ -2,11 +2,13 @@
 # ============================================================================
 # hold_groups.py       Hold buffers by launching and capturing group
 # ============================================================================
-"""usage: hold_groups.py FUNC.tsv SHIFT.tsv
+"""usage: hold_groups.py FUNC.tsv SHIFT.tsv --grt NAMES
 
 Reads the tables of flow/nlpc_top/hold_report.tcl for both modes, takes for
 each hold buffer the mode whose path through it has the least slack, and
-prints one row per pair of launching and capturing groups."""
+prints one row per pair of launching and capturing groups. NAMES lists the
+hold buffers that the global-route stage had added; the rest came from the
+ECO passes."""
 
 import csv
 import re
@@ -67,9 +69,16 @@ def read(path):
 
 def main():
     args = sys.argv[1:]
-    if len(args) != 2:
+    if len(args) != 4 or args[2] != "--grt":
         sys.exit(__doc__)
     modes = {"func": read(args[0]), "shift": read(args[1])}
+    with open(args[3]) as handle:
+        routed_early = {line.strip() for line in handle if line.strip()}
+    if not routed_early:
+        sys.exit(f"hold_groups: no hold buffers listed in {args[3]}")
+    unknown = routed_early - set(modes["func"])
+    if unknown:
+        print(f"# {len(unknown)} hold buffers of global route are gone from the final database")
     if set(modes["func"]) != set(modes["shift"]):
         sys.exit("hold_groups: the two tables list different hold buffers")
 
@@ -89,9 +98,10 @@ def main():
         if row["end"].endswith("/SI") or row["end"].endswith("/scan_in"):
             end += " (scan in)"
         key = (group(row["start"]), end)
-        entry = groups.setdefault(key, {"buffers": 0, "ends": set(), "spread": [], "data": [],
+        entry = groups.setdefault(key, {"buffers": 0, "early": 0, "ends": set(), "spread": [], "data": [],
                                         "without": [], "slack": [], "modes": set()})
         entry["buffers"] += 1
+        entry["early"] += buffer in routed_early
         entry["ends"].add(row["end"])
         entry["modes"].add(mode)
         entry["spread"].append(float(row["capture"]) - float(row["launch"]))
@@ -100,20 +110,20 @@ def main():
         entry["slack"].append(slack)
 
     total = sum(entry["buffers"] for entry in groups.values()) + len(untimed)
-    header = ("launch", "capture", "buffers", "ends", "spread", "data", "without", "slack", "mode")
-    print("# Hold buffers by group at FF; spread = capture minus launch clock arrival,")
-    print("# data = launch to end without the hold buffers, without = hold slack")
-    print("# without them (medians, ps)")
+    header = ("launch", "capture", "buffers", "grt", "ends", "spread", "data", "without", "slack", "mode")
+    print("# Hold buffers by group at FF; grt = added by global route, the rest by the")
+    print("# ECO; spread = capture minus launch clock arrival, data = launch to end")
+    print("# without the hold buffers, without = hold slack without them (medians, ps)")
     print("\t".join(header))
     for key, entry in sorted(groups.items(), key=lambda item: -item[1]["buffers"]):
-        print("\t".join([key[0], key[1], str(entry["buffers"]), str(len(entry["ends"])),
+        print("\t".join([key[0], key[1], str(entry["buffers"]), str(entry["early"]), str(len(entry["ends"])),
                          f"{statistics.median(entry['spread']):.1f}",
                          f"{statistics.median(entry['data']):.1f}",
                          f"{statistics.median(entry['without']):.1f}",
                          f"{statistics.median(entry['slack']):.1f}",
                          "/".join(sorted(entry["modes"]))]))
-    print(f"untimed\t-\t{len(untimed)}\t-\t-\t-\t-\t-\t-")
-    print(f"total\t-\t{total}")
+    print(f"untimed\t-\t{len(untimed)}\t{len(routed_early & set(untimed))}\t-\t-\t-\t-\t-\t-")
+    print(f"total\t-\t{total}\t{len(routed_early & set(modes['func']))}")
 
 
 if __name__ == "__main__":

@@ -287,8 +287,14 @@ top-hold-report:
 	    > $(NLPC_TOP_HOLD_REPORT)/$$mode.log 2>&1 || { tail -20 $(NLPC_TOP_HOLD_REPORT)/$$mode.log; exit 1; }; \
 	  grep "^hold_report:" $(NLPC_TOP_HOLD_REPORT)/$$mode.log; \
 	done
+	@printf '%s\n' "read_db $(NLPC_TOP_RESULTS)/5_1_grt.odb" \
+	  "foreach inst [[ord::get_db_block] getInsts] { if {[regexp {(^|/)hold\\d+$$} [\$$inst getName]]} { puts [\$$inst getName] } }" \
+	  > $(NLPC_TOP_HOLD_REPORT)/grt_names.tcl
+	openroad -no_init -no_splash -threads 1 -exit $(NLPC_TOP_HOLD_REPORT)/grt_names.tcl 2>&1 \
+	  | grep -E '(^|/)hold[0-9]+$$' > $(NLPC_TOP_HOLD_REPORT)/grt_buffers.txt
 	python3 $(NLPC_TOP_ROOT)/scripts/hold_groups.py $(NLPC_TOP_HOLD_REPORT)/paths_func.tsv \
-	  $(NLPC_TOP_HOLD_REPORT)/paths_shift.tsv | tee $(NLPC_TOP_HOLD_REPORT)/groups.txt
+	  $(NLPC_TOP_HOLD_REPORT)/paths_shift.tsv --grt $(NLPC_TOP_HOLD_REPORT)/grt_buffers.txt \
+	  | tee $(NLPC_TOP_HOLD_REPORT)/groups.txt
 
 # Bump feed points for the sign-off configuration's [power] table
 top-bumps: top-floorplan
