@@ -364,11 +364,36 @@ goals on the die area.
 8. Sizes and budgets
 ====================
 
-The planned sizes are about 25,000 cells per tile and about 13,000 of the
-top's own cells, about 413,000 placed cells in all. ``NUM_PAIRS`` is set
-within 14 to 28 so that the total comes nearest that figure. Synthesis at
-16, 20 and 24 pairs gave 1,338 cells a pair over about 2,180, so
+The plan's first estimate was about 25,000 cells per tile and about 13,000
+of the top's own cells, about 413,000 placed cells in all. ``NUM_PAIRS`` is
+set within 14 to 28 so that the total comes nearest that figure. Synthesis
+at 16, 20 and 24 pairs gave 1,338 cells a pair over about 2,180, so
 ``NUM_PAIRS`` is 17 (run record 001). The routed tile holds 25,144 cells.
+
+The routed layout corrects the top's estimate to about 25,500 cells, which
+makes about 428,000 placed cells in all. Synthesis gives 9,472 of them, and
+the flow adds the rest to meet hold, slew and the clock targets, as given in
+the following table (run record 015). No cell was added or removed to reach
+a size.
+
+======================== ====== ==================================================
+Cells of ``nlpc_top``    Count  Purpose
+======================== ====== ==================================================
+Synthesized logic        9,307  the RTL (9,472 after synthesis)
+Hold buffers             8,636  hold at FF: 5,614 between scan chain neighbors,
+                                1,959 behind the framer's inputs, 1,063 between
+                                other top registers
+Repair buffers           4,211  slew and wire length on the window network and
+                                the other long nets
+Clock tree buffers       1,849  both trees, ``clk`` balanced to the tiles'
+                                insertion delay
+Port buffers             997    at the signal ports
+Crossing delay buffers   324    crossing registers within 30 ps of their tile
+                                partners (section 8.1)
+Leaf clock gates         184    gates moved to the leaves (section 8.1)
+Enable tree buffers      17     ``in_valid`` to the input capture's gates
+Total                    25,525
+======================== ====== ==================================================
 
 The planned counts are estimates, not limits. The size check has a ceiling of
 twice each level's planned count, 50,000 cells for the tile and 26,000 for

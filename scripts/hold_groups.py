@@ -39,6 +39,7 @@ MODULE_GROUPS = [
     (r"^u_coef_ram/", "SRAM"),
     (r"^u_reset_sync/", "reset synchronizers"),
     (r"^u_pipe_track/", "pipeline tracker"),
+    (r"_leaf_\d+/", "leaf clock gates"),
 ]
 
 
