@@ -6,7 +6,9 @@ Scilly-NLPC Interface
 ========================
 
 The top-level ports are listed in the following table. Port timing is given
-for the functional mode against the clock named.
+for the functional mode against the clock named, counted from the mean
+clock arrival at the block's registers. Every input may change from 0 ps
+after that arrival, and every output holds until then.
 
 =============== === ===== ========================================================
 Port            Dir Width Description
@@ -30,10 +32,12 @@ Port            Dir Width Description
 ``hreadyout``   out 1     transfer done; 1.1 ns output delay on ``hclk``
 ``hresp``       out 1     0 OKAY, 1 ERROR; 1.1 ns output delay
 ``hrdata``      out 32    read data; 1.1 ns output delay
-``scan_en``     in  1     scan shift enable
-``test_mode``   in  1     test mode: resets held inactive, clock gates open
-``scan_in``     in  19    scan chain inputs
-``scan_out``    out 19    scan chain outputs
+``scan_en``     in  1     scan shift enable; static in each mode
+``test_mode``   in  1     test mode: resets held inactive, clock gates open;
+                          static in each mode
+``scan_in``     in  19    scan chain inputs; a quarter period of input delay in
+                          ``shift``, chains 0 to 17 on ``clk``, 18 on ``hclk``
+``scan_out``    out 19    scan chain outputs; a quarter period of output delay
 =============== === ===== ========================================================
 
 1.1 Bit order
