@@ -33,8 +33,9 @@ lib  = { slow = "build/nlpc_tile/views/nlpc_tile_slow.lib", typical = "build/nlp
 # Power
 # ----------------------------------------------------------------------------
 
-# Bump feed points come from signoff/nlpc_top.power.toml. The SRAM's model
-# has no power, so it is taken at the 4 mW that the specification assumes;
+# Bump feed points come from signoff/nlpc_top.power.toml. Sign-off adds the
+# 4 mW that the specification assumes for the SRAM to the power of its
+# typical view (2.8 mW on the workload), so the SRAM counts at about 6.8 mW;
 # each tile counts at its own sign-off run's power.
 [power]
 macro_mw.fakeram_256x128 = 4.0
