@@ -132,6 +132,28 @@ tile-views: tile-final
 	  { echo "tile-views: no $$corner clock windows"; exit 1; }; done
 	@cat $(TILE_VIEWS)/insertion_*.txt
 
+# Timing views of the tile for integration, one session a corner
+# (flow/nlpc_tile/handoff_views.tcl): checks with the tile's own derates and
+# an early clock-to-output arc beside the late one, which the flow's views
+# above lack. The top's flow and sign-off read the flow's views. Run after
+# tile-final.
+TILE_HANDOFF_VIEWS = $(TILE_WORK)/handoff_views
+
+.PHONY: tile-handoff-views
+tile-handoff-views:
+	@rm -rf $(TILE_HANDOFF_VIEWS)
+	@mkdir -p $(TILE_HANDOFF_VIEWS)
+	@for corner in slow fast; do \
+	  slew=$(TILE_WINDOW_SLEW_SLOW_PS); \
+	  if [ $$corner = fast ]; then slew=$(TILE_WINDOW_SLEW_FAST_PS); fi; \
+	  $(TILE_MAKE) -s run RUN_SCRIPT=$(CURDIR)/flow/nlpc_tile/handoff_views.tcl \
+	    RUN_LOG_NAME_STEM=handoff_views_$$corner VIEW_CORNER=$$corner VIEW_DIR=$(TILE_HANDOFF_VIEWS) \
+	    SIGNOFF_MODE=func NLPC_TIMING_VIEW=1 VIEW_CLOCK_SLEW_PS=$$slew \
+	    > $(TILE_HANDOFF_VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(TILE_HANDOFF_VIEWS)/views_$$corner.log; exit 1; }; \
+	  test -s $(TILE_HANDOFF_VIEWS)/nlpc_tile_$$corner.lib || { echo "tile-handoff-views: no $$corner view"; exit 1; }; \
+	  grep "^views:" $(TILE_HANDOFF_VIEWS)/views_$$corner.log; \
+	done
+
 # =============================================================================
 # Tile checks
 # =============================================================================

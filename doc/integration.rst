@@ -20,7 +20,8 @@ View                                        Contents
 ``nlpc_top.v``, ``nlpc_tile.v``             routed netlists
 ``nlpc_top.spef``, ``nlpc_tile.spef``       extracted parasitics, nominal RC
 ``nlpc_tile_slow.lib``, ``_fast.lib``       tile timing at SS and FF, one corner a file
-``nlpc_tile_*_against_flat.txt``            the tile views against flat timing (section 8)
+                                            (section 8)
+``nlpc_tile_*_against_flat.txt``            those views against flat timing
 ``nlpc_top_func_slow.sdc`` and three more   constraints of modes ``func`` and ``shift`` at SS
                                             and FF, every figure resolved (section 3.2)
 ``nlpc_top_clock_arrival.csv``              clock arrivals that those constraints rest on
@@ -190,28 +191,34 @@ alone.
 8. Tile timing view
 ===================
 
-``make check-tile-liberty`` timed the five worst func-mode paths each way
-between top and tile registers both flat and with the tile's Liberty view
-(run record 014). The view is optimistic by up to 37.6 ps, except for setup
-out of the tiles, where it is pessimistic. The following table gives the
+The hand-off's tile views come from ``make tile-handoff-views``, one
+session a corner. Their setup and hold values are measured with the tile's
+own 5% derates and tabulated by the input transition, and each
+clock-to-output arc is given twice, for the latest and the earliest nominal
+arrival, with conditions that always hold so that a timer takes the later
+for setup and the earlier for hold. The views that the macro's own flow and
+sign-off read (``make tile-views``) lack both, because ``write_timing_model``
+sets the derates aside and builds one arc from the latest arrival.
+
+``make check-tile-liberty-handoff`` and ``make check-tile-liberty`` time the
+five worst func-mode paths each way between top and tile registers both
+flat and with each view (run record 014). The following table gives the
 largest difference at each corner, Liberty slack less flat slack, so a
 positive figure is optimistic.
 
-======= ======= ================ ================
-Corner  Check   Into the tiles   Out of the tiles
-======= ======= ================ ================
-SS      setup   +37.6 ps         -19.8 ps
-SS      hold    +25.0 ps         +28.6 ps
-FF      setup   +20.2 ps         -9.4 ps
-FF      hold    +13.5 ps         +15.4 ps
-======= ======= ================ ================
+======= ======= ============= ============= ============= =============
+Corner  Check   Hand-off,     Hand-off,     Flow's,       Flow's,
+                into tiles    out of tiles  into tiles    out of tiles
+======= ======= ============= ============= ============= =============
+SS      setup   +1.8 ps       -0.3 ps       +37.6 ps      -19.8 ps
+SS      hold    +1.0 ps       +1.4 ps       +25.0 ps      +28.6 ps
+FF      setup   +0.7 ps       +1.9 ps       +20.2 ps      -9.4 ps
+FF      hold    -0.4 ps       +0.6 ps       +13.5 ps      +15.4 ps
+======= ======= ============= ============= ============= =============
 
-The clock-to-output arcs of the views carry the tile's 5% derate, which the
-top applies again, and the early arcs are built from the late path, so
-flat timing is the check that binds at the tile boundary, and it passes
-(run record 014). The macro's own sign-off reads the tile through these
-views, so its slack on paths across the tile boundary is the views' and not
-the layout's.
+The macro's sign-off therefore reads its slack across the tile boundary
+from a view that is optimistic by up to 28.6 ps for hold, and flat timing
+is the check that binds there. It passes (run record 014).
 
 9. Not checked
 ==============

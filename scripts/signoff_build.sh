@@ -13,8 +13,9 @@
 #                        with the committed ones, then side by side:
 #     top sign-off       signoff run signoff/nlpc_top.toml
 #     top scan shift     scripts/scan_shift.sh top
-#     flat timing        make flat-timing, make check-tile-liberty, then
-#                        make handoff
+#     flat timing        make flat-timing, make check-tile-liberty,
+#                        make tile-handoff-views check-tile-liberty-handoff,
+#                        then make handoff
 #   four-state reset     make check-four-state (after the top's synthesis)
 #   tile scan shift      scripts/scan_shift.sh tile
 #   IR sum, power        make check-ir-sum check-power-corners, once both
@@ -54,7 +55,13 @@ top_branch() {
   local p1=$!
   run scan_top scripts/scan_shift.sh top build/verif/scan &
   local p2=$!
-  { run flat_timing $make flat-timing; run tile_liberty $make check-tile-liberty; run handoff $make handoff; } &
+  {
+    run flat_timing $make flat-timing
+    run tile_liberty $make check-tile-liberty
+    run tile_handoff_views $make tile-handoff-views
+    run tile_liberty_handoff $make check-tile-liberty-handoff
+    run handoff $make handoff
+  } &
   local p3=$!
   wait $p1 $p2 $p3
 }
@@ -86,7 +93,8 @@ failed=0
 echo
 echo "signoff_build: summary"
 for name in top_synth signoff_tile top_flow top_bumps_committed signoff_top scan_top \
-            flat_timing tile_liberty handoff four_state scan_tile ir_sum power_corners; do
+            flat_timing tile_liberty tile_handoff_views tile_liberty_handoff handoff \
+            four_state scan_tile ir_sum power_corners; do
   if [ ! -f "$logs/$name.status" ]; then
     echo "  $name: NOT RUN"
     failed=1
@@ -101,7 +109,7 @@ for name in signoff_tile signoff_top; do
   grep -E '^SIGNOFF ' "$logs/$name.log" 2>/dev/null | tail -1 | sed "s/^/  $name: /"
 done
 grep -E '^(FLAT|flat timing)' "$logs/flat_timing.log" 2>/dev/null | sed 's/^/  /'
-grep -E '^(LIBERTY|tile liberty)' "$logs/tile_liberty.log" 2>/dev/null | sed 's/^/  /'
+grep -E '^(LIBERTY|tile liberty)' "$logs/tile_liberty.log" "$logs/tile_liberty_handoff.log" 2>/dev/null | sed 's/^/  /'
 grep -E '^(SCAN|4STATE)' "$logs/scan_top.log" "$logs/scan_tile.log" "$logs/four_state.log" 2>/dev/null \
   | grep -E 'PASS$|FAIL' | sed 's/^/  /'
 tail -3 "$logs/ir_sum.log" 2>/dev/null | sed 's/^/  /'

@@ -161,3 +161,21 @@ check-tile-liberty:
 	  test -s $$dir/table.txt && cat $$dir/table.txt; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "tile liberty check: PASS"; else echo "tile liberty check: FAIL"; exit 1; fi
+
+# The same comparison for the tile's hand-off views (make tile-handoff-views),
+# with the top's insertion delay added as the top's copies of the flow's
+# views carry it
+LIBERTY_HANDOFF_WORK ?= $(FLAT_ROOT)/build/liberty_check_handoff
+
+.PHONY: check-tile-liberty-handoff
+check-tile-liberty-handoff:
+	@mkdir -p $(LIBERTY_HANDOFF_WORK)/views
+	@for corner in slow fast; do \
+	  latency=$(NLPC_TOP_TILE_INSERTION); \
+	  if [ $$corner = fast ]; then latency=$(NLPC_TOP_TILE_INSERTION_FAST); fi; \
+	  python3 $(FLAT_ROOT)/flow/nlpc_top/tile_latency.py --latency $$latency \
+	    $(FLAT_ROOT)/build/nlpc_tile/handoff_views/nlpc_tile_$$corner.lib \
+	    $(LIBERTY_HANDOFF_WORK)/views/nlpc_tile_$$corner.lib || exit 1; \
+	done
+	@$(MAKE) --no-print-directory check-tile-liberty LIBERTY_CHECK_WORK=$(LIBERTY_HANDOFF_WORK) \
+	  LIBERTY_CHECK_VIEWS=$(LIBERTY_HANDOFF_WORK)/views

@@ -198,7 +198,8 @@ top-final: top-cross
 	  --extra $(NLPC_TOP_TILE_GDS) $(NLPC_TOP_FLOW)/vt.tcl $(NLPC_TOP_FLOW)/cross.tcl $(NLPC_TOP_TILE_WINDOWS)
 
 # Views for integration: both levels' GDS, LEF, netlists and parasitics,
-# the tile's Liberty, the top's pin order, the top's constraints of each
+# the tile's hand-off Liberty (make tile-handoff-views) with its comparison
+# against flat timing (make check-tile-liberty-handoff), the top's pin order, the top's constraints of each
 # mode at the slow and fast corners with the clock arrivals their port
 # budgets rest on, and the flat timing reports. The floorplan check holds
 # both data buses in the neighbors' order on the final database. Each
@@ -234,12 +235,13 @@ handoff: top-final
 	cp $(NLPC_TILE_RESULTS)/6_final.spef $(NLPC_HANDOFF)/nlpc_tile.spef
 	cp $(NLPC_TILE_RESULTS)/6_final.gds $(NLPC_HANDOFF)/nlpc_tile.gds
 	cp $(NLPC_TILE_RESULTS)/6_final.v $(NLPC_HANDOFF)/nlpc_tile.v
-	cp $(NLPC_TOP_TILE_ABSTRACT)/nlpc_tile.lef $(NLPC_TOP_TILE_ABSTRACT)/nlpc_tile_slow.lib \
-	  $(NLPC_TOP_TILE_ABSTRACT)/nlpc_tile_fast.lib $(NLPC_HANDOFF)/
+	cp $(NLPC_TOP_TILE_ABSTRACT)/nlpc_tile.lef $(NLPC_HANDOFF)/
+	cp $(NLPC_TOP_ROOT)/build/nlpc_tile/handoff_views/nlpc_tile_slow.lib \
+	  $(NLPC_TOP_ROOT)/build/nlpc_tile/handoff_views/nlpc_tile_fast.lib $(NLPC_HANDOFF)/
 	@if [ -d $(NLPC_TOP_ROOT)/build/flat ]; then cp -r $(NLPC_TOP_ROOT)/build/flat $(NLPC_HANDOFF)/flat_timing; \
 	  else echo "handoff: no flat timing reports in build/flat"; exit 1; fi
 	@for corner in slow fast; do \
-	  table=$(NLPC_TOP_ROOT)/build/liberty_check/$$corner/table.txt; \
+	  table=$(NLPC_TOP_ROOT)/build/liberty_check_handoff/$$corner/table.txt; \
 	  test -s $$table || { echo "handoff: no tile Liberty comparison at $$table"; exit 1; }; \
 	  cp $$table $(NLPC_HANDOFF)/nlpc_tile_$${corner}_against_flat.txt; \
 	done
