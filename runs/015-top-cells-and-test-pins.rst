@@ -159,8 +159,8 @@ differently at 4 threads; the ECO's slew step repairs such nets, and the
 placement estimate reads long nets pessimistically.
 
 Trial B holds closure at global route and saves 14 minutes and about 380
-cells there, so it was taken into the flow after release 1.0, with a
-written reason in ``constraints/nlpc_top.sdc``. It changes the constraints
+cells there, so it goes into the flow's constraints, with its written
+reason, in the first commit after release 1.0. It changes the constraints
 that synthesis writes for every later stage, so it takes the top's full
 flow and a sign-off run, which the next clean build makes. Release 1.0 and
 its figures are the current flow's.
