@@ -159,6 +159,27 @@ after the stage named. Cells are logic cells (no taps or fill).
      - 0
      - 25,525
      - 142,899 (die)
+   * - 014
+     - both
+     - clean build from an empty folder, ``make signoff``; SIGNOFF PASS at
+       both levels and with ``--release``; layout equal to 013's
+     - +32.0
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 25,525
+     - 142,899 (die)
+   * - 015
+     - ``nlpc_top``
+     - global route, test pins at the shift period (trial B)
+     - -38.1
+     - -62
+     - -59.3 (FF)
+     - 0
+     - n/a
+     - 35,438 (with taps)
+     - 142,899 (die)
 
 2. Records
 ==========
@@ -193,3 +214,9 @@ after the stage named. Cells are logic cells (no taps or fill).
   route, the ECO's incremental route mode, three crossing passes, the
   final stage's wider swap rule, and the top's SIGNOFF PASS with the
   crossing registers within 30 ps of their tile partners.
+* ``014-clean-signoff-build.rst``: the clean build from an empty folder
+  with ``make signoff``, the hand-off parts on the same build, and the
+  release runs of version 1.0.
+* ``015-top-cells-and-test-pins.rst``: the top's cells by origin, its hold
+  buffers by launching and capturing group, and two trials of a shift-period
+  budget for the test pins, judged at global route.
