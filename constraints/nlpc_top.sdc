@@ -153,8 +153,12 @@ if {$mode eq "func"} {
   set_false_path -to   [get_ports {scan_out[*]}]
 }
 
-# With the test pins free, both are timed as slow inputs on clk.
+# With the test pins free, both are timed as slow inputs on clk, bounded by
+# the shift period of 10 ns into either clock's registers: each changes
+# only between shift sequences, which run at that period, and sign-off
+# holds both by case analysis in each mode. Hold keeps its default check.
 if {$test_pins_free} {
   set_input_delay {*}$core_edge -max [expr {$clk_period / 4}] [get_ports {scan_en test_mode}]
   set_input_delay {*}$core_edge -min 0                        [get_ports {scan_en test_mode}]
+  set_max_delay 10000 -from [get_ports {scan_en test_mode}]
 }

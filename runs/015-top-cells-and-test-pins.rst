@@ -163,4 +163,6 @@ cells there, so it goes into the flow's constraints, with its written
 reason, in the first commit after release 1.0. It changes the constraints
 that synthesis writes for every later stage, so it takes the top's full
 flow and a sign-off run, which the next clean build makes. Release 1.0 and
-its figures are the current flow's.
+its figures are the earlier flow's. The bound has a written reason in the
+constraints but no proof or testbench assertion: the tester drives both
+pins, and sign-off's constraints hold them by case analysis instead.

@@ -88,9 +88,12 @@ nominal RC extraction and the typical-corner activity.
   passes. Writing the flow's views as the hand-off's are written takes a
   full top build.
 - The flow of release 1.0 times `scan_en` and `test_mode` against 1 ns.
-  A budget at the shift period held closure at global route (run record
-  015) and goes into the flow in the first commit after the release; it
-  has not yet been through a full build and sign-off.
+  Since the commit after the release, the flow's constraints bound both
+  by the shift period of 10 ns, which held closure at global route (run
+  record 015). That flow has not yet been through a full build and
+  sign-off; the figures above are release 1.0's. The bound has a written
+  reason but no proof or testbench assertion, because the tester drives
+  both pins; sign-off's constraints do not carry it.
 - The crossing step of the ECO also chains groups already within 30 ps
   (11 groups), and the tile's clock windows read up to 1.7 ps short of
   flat timing (run record 013).
