@@ -72,6 +72,9 @@ nominal RC extraction and the typical-corner activity.
 
 ## Open items
 
+Sign-off's pending list (`signoff/pending`) has no row. The following
+weaknesses remain listed.
+
 - Small margins at the top: the worst slew is 309.3 ps at SS
   (`u_output_capture/place6334/A`, limit 320 ps), hold at FF is +8.7 ps at
   the top and +7.8 ps in flat timing, and the crossing registers' worst
