@@ -132,17 +132,24 @@ def stage_hash(args, orfs_make):
             sys.exit(f"stage: {args.previous} is missing; run the stage before")
         lines.append(f"previous {open(args.previous).read().strip()}")
 
+    # Paths count from the checkout, so that a checkout laid anew elsewhere
+    # keeps the stamps of a build whose inputs have the same content
+    def portable(text):
+        for prefix in {args.root.rstrip(os.sep), root}:
+            text = text.replace(prefix + os.sep, "$ROOT" + os.sep)
+        return text
+
     seen = set()
     for name in sorted(variables):
         if name in skipped:
             continue
         value = variables[name]
-        lines.append(f"{name}={value}")
+        lines.append(f"{name}={portable(value)}")
         for path in project_files(value, root, seen):
             relative = os.path.relpath(path, root)
             lines.append(f"  {relative} {file_digest(path)}")
     for path in args.extra:
-        lines.append(f"extra {path} {file_digest(path)}")
+        lines.append(f"extra {portable(os.path.abspath(path))} {file_digest(path)}")
     text = "\n".join(lines) + "\n"
     return hashlib.sha256(text.encode()).hexdigest(), text
 

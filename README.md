@@ -152,7 +152,9 @@ checks: flat timing, the tile views against flat timing, the IR sum, the
 four-state reset, the scan shift through every chain, workload power by
 corner, and the hand-off. It takes about five and a half hours at 8 threads
 (run record 014). Stages run again only when the content of their inputs
-changes. `build/` may be a link to a cache folder. `make top-hold-report`
+changes, and their stamps count paths from the checkout, so a checkout laid
+anew at another path keeps them (builds stamped before commit 71c47ec's
+successor run once more). `build/` may be a link to a cache folder. `make top-hold-report`
 writes the top's cells by origin and its hold buffers by group.
 
 The test command, which CI runs (13 minutes 18 seconds, 6 passed and 0 failed, on a fresh clone of 2ac710c with an empty HOME):
