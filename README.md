@@ -153,8 +153,8 @@ four-state reset, the scan shift through every chain, workload power by
 corner, and the hand-off. It takes about five and a half hours at 8 threads
 (run record 014). Stages run again only when the content of their inputs
 changes, and their stamps count paths from the checkout, so a checkout laid
-anew at another path keeps them (builds stamped before commit 71c47ec's
-successor run once more). `build/` may be a link to a cache folder. `make top-hold-report`
+anew at another path keeps them (builds stamped before commit 33ec624
+run once more). `build/` may be a link to a cache folder. `make top-hold-report`
 writes the top's cells by origin and its hold buffers by group.
 
 The test command, which CI runs (13 minutes 18 seconds, 6 passed and 0 failed, on a fresh clone of 2ac710c with an empty HOME):
