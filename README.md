@@ -157,7 +157,7 @@ anew at another path keeps them (builds stamped before commit 33ec624
 run once more). `build/` may be a link to a cache folder. `make top-hold-report`
 writes the top's cells by origin and its hold buffers by group.
 
-The test command, which CI runs (13 minutes 18 seconds, 6 passed and 0 failed, on a fresh clone of 2ac710c with an empty HOME):
+The test command, which CI runs (9 minutes 56 seconds, 6 passed and 0 failed, on a fresh clone of d647f2c with an empty HOME; 13 minutes 18 seconds on 2ac710c, the last commit before the release tag):
 
 ```
 make ci
