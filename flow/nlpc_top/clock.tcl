@@ -440,6 +440,63 @@ if {[llength $tile_groups] != 16} {
 set latest_slow [tcl::mathfunc::max {*}[lmap group $tile_groups {lindex $group 1 0}]]
 set latest_fast [tcl::mathfunc::max {*}[lmap group $tile_groups {lindex $group 1 1}]]
 puts [format "clock: target %.1f ps at the slow corner, %.1f ps at the fast one" $latest_slow $latest_fast]
+
+# A leaf that holds registers on paths across the tile boundary is set
+# against its tile partners, not the latest tile: the specification gives
+# each such pair 30 ps, the tiles' clock pins lie up to 12 ps apart, and
+# inside a tile the registers behind one port see the clock up to 34 ps
+# apart (rst_n, whose coefficient registers behind the clock gates come
+# latest). Balanced to the latest tile's mean, the lane reset registers of
+# build B (run record 016, section 8) ended 35.1 ps after their earliest
+# partners in lane 5 and 21.8 ps before their latest in lane 2. Each such
+# register has, at each corner, the window of its partners' arrivals (the
+# tile views' port windows, flow/nlpc_top/cross.tcl, moved by the arrival
+# at its tile's clock pin), and the leaf's target is the middle of the
+# widest reach of its registers' windows, which leaves the worst pair
+# nearest zero.
+proc register_master {master} {
+  return [expr {[$master findMTerm CLK] ne "NULL" && ![$master isBlock]
+                && ![string match ICG* [$master getName]]}]
+}
+source $::env(NLPC_ROOT)/flow/nlpc_top/cross.tcl
+set ::cross_reach [cross_windows [read_windows $::env(NLPC_TILE_WINDOWS_SLOW)] \
+                     [read_windows $::env(NLPC_TILE_WINDOWS_FAST)]]
+puts "clock: [dict size $::cross_reach] registers on paths across the tile boundary"
+
+# Target {slow fast} of a group: its crossing registers' middle, or the
+# latest tile where it has none
+proc group_target {iterms latest} {
+  set lows  {1e30 1e30}
+  set highs {-1e30 -1e30}
+  set found 0
+  foreach iterm $iterms {
+    set name [[$iterm getInst] getName]
+    if {![dict exists $::cross_reach $name]} {
+      continue
+    }
+    set found 1
+    foreach index {0 1} {
+      lassign [lindex [dict get $::cross_reach $name] $index] low high
+      lset lows $index [expr {min([lindex $lows $index], $low)}]
+      lset highs $index [expr {max([lindex $highs $index], $high)}]
+    }
+  }
+  if {!$found} {
+    return $latest
+  }
+  return [list [expr {([lindex $lows 0] + [lindex $highs 0]) / 2.0}] \
+               [expr {([lindex $lows 1] + [lindex $highs 1]) / 2.0}]]
+}
+set crossing_groups 0
+foreach group $groups {
+  lassign $group name times iterms
+  set target [group_target $iterms [list $latest_slow $latest_fast]]
+  if {$target ne [list $latest_slow $latest_fast]} {
+    incr crossing_groups
+    puts [format "clock: crossing group %s at %.1f / %.1f ps, target %.1f / %.1f ps" $name {*}$times {*}$target]
+  }
+}
+puts "clock: $crossing_groups groups hold crossing registers"
 foreach group $groups {
   lassign $group name times
   if {[lindex $times 0] > $latest_slow + $tolerance || [lindex $times 1] > $latest_fast + $tolerance} {
@@ -453,8 +510,9 @@ for {set round 1} {$round <= 20} {incr round} {
   foreach group $groups {
     lassign $group name times iterms
     lassign $times slow fast
-    set slow_lead [expr {$latest_slow - $slow}]
-    set fast_lead [expr {$latest_fast - $fast}]
+    lassign [group_target $iterms [list $latest_slow $latest_fast]] target_slow target_fast
+    set slow_lead [expr {$target_slow - $slow}]
+    set fast_lead [expr {$target_fast - $fast}]
     dict set leads $name [expr {($slow_lead + $fast_lead) / (1.0 + 1.0 / $stage_ratio)}]
     dict set members $name $iterms
   }

@@ -99,7 +99,7 @@ top-place: top-floorplan
 top-cts: top-place
 	$(NLPC_TOP_STAGE) --stage cts --stamp $(NLPC_TOP_STAMPS)/cts \
 	  --previous $(NLPC_TOP_STAMPS)/place --output $(NLPC_TOP_RESULTS)/4_cts.odb \
-	  do-cts
+	  do-cts --extra $(NLPC_TOP_TILE_WINDOWS)
 
 # Global route first; detailed route only when it leaves no overflow
 .PHONY: top-grt top-route

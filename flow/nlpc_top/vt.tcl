@@ -79,7 +79,12 @@ proc dont_use {name} {
   }
   return 0
 }
-# The same cell one flavor faster, or "" where there is none to use
+# The same cell one flavor faster, or "" where there is none to use. Scan
+# flops are barred from the flow's own choices (DONT_USE_CELLS, SDF*), since
+# the flow swaps them in by script, but a scan flop already placed may take
+# its own faster flavor: in build B the output capture's out_data[559]
+# drove its port's inverter 89 um away at 319.8 ps of slew, 0.2 ps inside
+# the limit, and its driver could not be swapped (run record 016, section 8).
 proc faster_master {master} {
   if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} [$master getName] -> stem flavor]} {
     return ""
@@ -89,7 +94,7 @@ proc faster_master {master} {
   }
   set name $stem[dict get $::faster_flavor $flavor]
   set faster [$::db findMaster $name]
-  if {$faster eq "NULL" || [dont_use $name]
+  if {$faster eq "NULL" || ([dont_use $name] && ![string match SDFH* $name])
       || [$faster getWidth] != [$master getWidth] || [$faster getHeight] != [$master getHeight]} {
     return ""
   }
