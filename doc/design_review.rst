@@ -176,8 +176,13 @@ given in the following table.
        spine brings the 16 tile pins within 11 ps of each other. The ECO's
        crossing step then sets each crossing register against its own
        partners' windows, with delay cells or a faster driver, and the
-       final stage's swaps trim by a flavor, as in release 1.0.
-     - ``make flat-timing``: crossing skew at SS and FF
+       final stage's swaps trim by a flavor, as in release 1.0. Builds A
+       and B still missed the 30 ps at SS (48.6 and 35.1 ps): their lane
+       reset registers and output capture sat 13 to 29 ps after the middle
+       of their windows. Since then, a leaf with crossing registers is
+       balanced to the middle of its own registers' partner windows.
+     - ``make flat-timing``: crossing skew at SS and FF; run records 016
+       (sections 7 and 8) and 017
    * - C2
      - The plan's arrival table assumed 40 ps transitions and a 2.3 fF
        root. Recomputed with the real transitions (70 to 90 ps at the

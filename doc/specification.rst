@@ -396,9 +396,16 @@ tap drives a wide wire to a second cell at the sinks' centre. The line and the t
 below it together must match the tile's insertion. The balance step after
 the tree adds delay where a leaf is early against the tiles, in stages of
 about 25 ps at SS. The balance target at each corner is the latest tile's
-register arrival, so the top is never delayed beyond its tiles. Leaves
-later than that target are named in the clock stage's log and are left to
-the ECO's crossing step.
+register arrival, so the top is never delayed beyond its tiles. A leaf
+that holds registers on paths across the tile boundary has its own target
+instead: the middle of the widest reach of its registers' partner windows
+(the arrival at the partner tile's clock pin plus the tile view's window of
+the port, the earliest and latest tile register behind it). A lane's
+partners sit up to 12 ps apart from tile to tile and up to 34 ps apart
+inside a tile (``rst_n``), so a single target for the die left the lane
+reset registers and the output capture 13 to 29 ps after the middle of
+their windows. Leaves later than their target are named in the clock
+stage's log and are left to the ECO's crossing step.
 
 The SRAM's clock pin keeps its own buffer, tapped from the register tree
 above the registers that write and address it, at the latest tap that
