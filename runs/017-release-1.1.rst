@@ -63,6 +63,25 @@ all groups grew, since the crossing leaves now aim at up to 17 ps below
 the latest tile, and the mean fell by 9 ps. The trial was not routed; the
 clean build of section 4 is the first routed top with the change.
 
+The balance buffers of both clock-tree databases, each classed by the
+registers below it (a script that walks each buffer's clock fan-out to the
+registers and looks them up among the 3,440 registers on paths across the
+tile boundary and the 992 on port paths, found from the netlist alone):
+
+======================================== ===================== =====================
+Balance buffers above                    Build B               Trial E
+======================================== ===================== =====================
+at least one crossing register           616                   667
+port registers, no crossing register     56                    65
+neither                                  69                    69
+======================================== ===================== =====================
+
+So 732 of trial E's 801 balance buffers set a group against its tile
+partners or keep a port register near the mean, as the specification's
+crossing skew and port skew require. The 69 others delay top registers
+that have neither kind of path; they keep top-to-top paths on one edge
+with the rest, and taking them out was not tried.
+
 2. Slew at the output capture
 =============================
 
