@@ -363,6 +363,30 @@ proc delay_below {net groups leads} {
       continue
     }
     set iterms [dict get $groups $key]
+    set count [expr {max(1, int(0.8 * $rest / $::stage_ps))}]
+    regsub -all {[/.\[\]\\]} $key _ base
+    # A leaf net that carries registers alone, from a buffer or clock gate
+    # of the tree builder, gets its chain ahead of that driver, which keeps
+    # driving the leaf as the tree builder sized and placed it. A chain at
+    # the leaf's centre drove the whole leaf from its last BUFx4: in the
+    # clean build of commit eaf45bb, six such leaves of 8 to 60 registers
+    # over 36 to 87 um came out over the 60 ps clock-pin slew, the ECO's
+    # slew step split them with group buffers, and their crossing
+    # registers ended up to 50 ps from their partners (run record 017).
+    set leaf_net [[lindex $iterms 0] getNet]
+    set driver [driver_of $leaf_net]
+    if {$driver ne "" && ![llength $children] && [llength $iterms] == [llength [lsearch -all -inline -not [lmap iterm [$leaf_net getITerms] {$iterm isOutputSignal}] 1]]} {
+      set driver_inst [$driver getInst]
+      set cell [[$driver_inst getMaster] getName]
+      set input [expr {[string match ICG* $cell] ? [$driver_inst findITerm CLK] : [$driver_inst findITerm A]}]
+      if {![$driver_inst isDoNotTouch] && [regexp {^(BUF|INV|ICG)} $cell] && $input ne "NULL"
+          && [$input getNet] ne "NULL" && ![[$input getNet] isDoNotTouch]} {
+        lassign [$input getAvgXY] found x y
+        insert_chain [$input getNet] [list $input] $count $::leaf_master $x $y $base
+        incr ::leaf_chains_ahead
+        continue
+      }
+    }
     set xs {}
     set ys {}
     foreach iterm $iterms {
@@ -370,9 +394,9 @@ proc delay_below {net groups leads} {
       lappend xs $x
       lappend ys $y
     }
-    regsub -all {[/.\[\]\\]} $key _ base
-    insert_chain [[lindex $iterms 0] getNet] $iterms [expr {max(1, int(0.8 * $rest / $::stage_ps))}] \
+    insert_chain $leaf_net $iterms $count \
       $::leaf_master [expr {round([mean $xs])}] [expr {round([mean $ys])}] $base
+    incr ::leaf_chains_centre
   }
   foreach child $children {
     delay_below $child $groups $leads
@@ -385,6 +409,8 @@ set ::leaf_master $stage_master
 set ::trunk_master [[ord::get_db] findMaster $::env(NLPC_CLOCK_TRUNK_BUFFER)]
 set ::clock_delay_serial 0
 set ::clock_delay_added 0
+set ::leaf_chains_ahead 0
+set ::leaf_chains_centre 0
 set root [[$block findBTerm $balanced_clock] getNet]
 
 # Clock wires between channels detour around the tiles, which the
@@ -533,6 +559,7 @@ for {set round 1} {$round <= 20} {incr round} {
 report_groups $groups after
 set delayed $::clock_delay_added
 puts "clock: $delayed buffers added to balance $balanced_clock"
+puts "clock: leaf chains ahead of the leaf's driver $::leaf_chains_ahead, at the leaf's centre $::leaf_chains_centre"
 
 # ----------------------------------------------------------------------------
 # SRAM clock leaf

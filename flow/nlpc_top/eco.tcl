@@ -604,6 +604,25 @@ if {"slew" in $steps} {
     foreach part [split_groups $sinks [expr {round($::env(NLPC_GATE_GAP_UM) * $dbu)}]] {
       lappend groups {*}[split_by_span $part [expr {round($::env(NLPC_ECO_CLOCK_GROUP_SPAN_UM) * $dbu)}]]
     }
+    # Where the leaf's driver is the last stage of a balance chain (the
+    # clock stage's clock_delay_* buffers) and drives these registers
+    # alone, the group buffers take that stage's place on its input net, so
+    # that the registers keep the number of stages the balance set them
+    # to. Added below the chain, each group buffer made its registers a
+    # stage late: in the clean build of commit eaf45bb the lane control
+    # registers of two lanes, 65 um apart on one chain, ended up to 50 ps
+    # from their tile partners (run record 017).
+    set feed $net
+    set replaced ""
+    if {$driver ne "" && [string match clock_delay_* [$driver getName]] && ![$driver isDoNotTouch]
+        && [[$driver getMaster] getName] in $buffers
+        && [llength $sinks] == [$net getITermCount] - 1} {
+      set input_net [[$driver findITerm A] getNet]
+      if {$input_net ne "NULL" && ![$input_net isDoNotTouch]} {
+        set feed $input_net
+        set replaced $driver
+      }
+    }
     foreach group $groups {
       incr added
       set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
@@ -611,7 +630,7 @@ if {"slew" in $steps} {
       lassign [eco_buffer eco_clock_group $group_buffer] buffer out
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $net
+      [$buffer findITerm A] connect $feed
       [$buffer findITerm Y] connect $out
       foreach sink $group {
         set iterm [lindex $sink 0]
@@ -620,6 +639,16 @@ if {"slew" in $steps} {
       }
     }
     incr grouped
+    if {$replaced ne ""} {
+      set replaced_name [$replaced getName]
+      [$replaced findITerm A] disconnect
+      [$replaced findITerm Y] disconnect
+      odb::dbInst_destroy $replaced
+      odb::dbNet_destroy $net
+      puts [format "eco: slew: %s (%.0f um, %d registers) %d group buffers in place of %s" \
+        $name $span [llength $sinks] [llength $groups] $replaced_name]
+      continue
+    }
     puts [format "eco: slew: %s (%.0f um, %d registers) %d group buffers" $name $span [llength $sinks] [llength $groups]]
   }
   puts "eco: slew: $upsized leaf drivers sized up, $grouped leaves split by $added buffers"
