@@ -130,7 +130,122 @@ budgets of the specification stay as they are. What would take the hold
 need down is a capture leaf balanced to the mean rather than to the tiles;
 it was not tried.
 
-4. Release build
-================
+4. Clean build 1: commit eaf45bb
+================================
 
-To be written from the clean build of commit eaf45bb.
+A fresh clone of commit eaf45bb, with ``build/`` linked to a new, empty
+cache folder, ran ``make signoff`` from 21:18 to 00:35 (3 hours 18
+minutes, 8 threads for each stage, beside other runs of this record). The
+tile and its views took 29 minutes, the top's flow 120 minutes (stages in
+minutes: floorplan 0.8, placement 9.7, clock tree 1.9, global route 7.5,
+route 13.3, ECO passes 21.7 and 13.0, crossing passes 14.9, 16.7 and 15.4,
+final 5.0), the top's sign-off 33 minutes and the top's scan shift 5
+minutes. The clock stage gave the same balance as trial E, buffer for
+buffer (801), at 8 threads as at 4.
+
+::
+
+    signoff_tile: SIGNOFF PASS nlpc_tile: 28 passed
+    signoff_top: SIGNOFF FAIL nlpc_top (not signed off): 29 passed; failed: record
+        fail cell_area_um2: 2757.9, recorded as 3596.3 (within 71.9)
+        fail power_mw: 228.23, recorded as 233.5 (within 4.67)
+        fail wire_length_um: 3.7174e+05, recorded as 4.1982e+05 (within 8.4e+03)
+    FLAT func  slow setup_ps=27.2 hold_ps=24.0 cross_skew_ps=40.6 result=FAIL
+    FLAT func  fast setup_ps=259.5 hold_ps=5.2 cross_skew_ps=23.3 result=PASS
+    SCAN PASS (both levels), 4STATE PASS, tile liberty check: PASS (flow and hand-off views)
+    ir_sum: PASS (VDD 1.656%, VSS 1.717% with the tile, at most 3.0%)
+    signoff_build: FAIL
+
+``record`` compares with the figures recorded from release 1.0, which the
+new top moves by design (cell area -23%, wire length -11%, power -2.3%).
+They are to be recorded from the release build. The flat timing misses the
+crossing skew at SS, by the same register as build B:
+
+::
+
+    out  -40.6 ps  g_lane[5].u_lane_regs/rst_n$_DFF_P_/CLK -> g_lane[5].u_tile/u_coef.active_codes[89]$_SDFF_PN0_/CLK
+    out   25.0 ps  g_lane[1].u_lane_regs/rst_n$_DFF_P_/CLK -> g_lane[1].u_tile/valid[7]$_SDFF_PN0_/CLK
+
+The final stage's swaps needed the scan-flop flavor of section 2: two
+capture registers drove 323.1 and 331.8 ps of slew before them; the
+sign-off's worst slew is 296.1 ps.
+
+Figures of the build against release 1.0 and build B (sign-off at SS, TT
+and FF; hold report and power at TT by ``make top-hold-report`` and ``make
+check-power-corners``):
+
+======================================== ===================== ===================== =====================
+Figure                                   Release 1.0           Build B               Clean build 1
+======================================== ===================== ===================== =====================
+``clk`` mean arrival, SS / FF            742.4 / 449.5 ps      419.5 / 256.5 ps      414.4 / 253.6 ps
+Top cells                                25,525                16,872                17,048
+Hold buffers                             8,636                 572                   590
+Clock tree buffers                       1,849                 1,689                 1,753
+Crossing delay buffers (ECO)             n/a                   49                    164
+Top setup, func, SS                      +32.0 ps              +31.0 ps              +27.5 ps
+Top hold, FF                             +8.7 ps               +10.6 ps              +10.3 ps
+Port skew, SS                            40.3 ps               28.5 ps               29.8 ps
+Clock-pin slew at TT                     36.7 ps               38.0 ps               35.1 ps
+Worst slew, SS                           309.3 ps              319.8 ps              296.1 ps
+Flat setup SS, hold FF                   +27.3, +7.8 ps        +28.2, +5.3 ps        +27.2, +5.2 ps
+Crossing skew, SS / FF                   27.2 / 24.8 ps        35.1 / 22.5 ps        40.6 / 23.3 ps
+Top's cells at TT / of it clock          24.47 / 9.40 mW       18.69 / 6.56 mW       19.20 / 7.05 mW
+Block at TT (sign-off)                   233.5 mW              227.7 mW              228.2 mW
+IR drop at the top                       1.395%                1.385%                1.388%
+======================================== ===================== ===================== =====================
+
+Top cells by origin: logic 9,340, repair 4,229, clock tree 1,753, port
+buffers 873, hold 590, crossing delay 164, leaf gates 81, enable tree 18.
+Hold buffers by group at FF: framer inputs 281 (252 at global route),
+window-register scan links 115, window to beat registers 47, beat to
+window registers 26, loader 25, and under 20 for each other group.
+
+5. Why lane 5's reset register stays late
+=========================================
+
+The tree builder hangs the ungated control registers of two neighbouring
+lanes (``rst_n``, ``win_valid``, ``win_swap``, ``coef_strobe`` of lanes 4
+and 6, 5 and 7, 8 and 10, 9 and 11, 12 and 14) on a register line, 64 to
+65 um across, and 21 registers of lanes 13 and 15 and the top's own blocks
+on another, 87 um across (a script over build 1's clock-tree database
+that lists each net carrying a lane's ``rst_n`` with its driver and span).
+The line nets are fixed, so the balance step put each such group's chain
+at the registers' centre, and the chain's last BUFx4 drove the whole
+group. Routed, these six leaves broke the 60 ps clock-pin slew, and the
+ECO's slew step split each into groups with a BUFx8 below the chain, a
+stage more than the balance had counted. The crossing passes can delay a
+register or speed up a driver that drives registers alone, and no cell
+choice on the group buffer brought the group back: lane 5's ``rst_n``
+ended 40.6 ps after its earliest partner.
+
+Two changes follow (commit 97cfe76):
+
+- the balance step sets a leaf's chain ahead of the leaf's own driver
+  where that driver is a buffer or gate of the tree builder and the net
+  carries registers alone, so that the driver keeps its size and place
+  (on build 1's placement, 242 of 570 leaf chains; the others are on
+  fixed line nets or nets with other loads, and stay at the centre);
+- the ECO's slew step puts its group buffers in place of a balance
+  chain's last stage, where that stage drives the long leaf alone, so
+  that the registers keep the number of stages that the balance set.
+
+Trial F ran both on build 1's placement (7 threads, its own folder):
+
+============================================== ===================== ========================
+Figure                                         Clean build 1         Trial F
+============================================== ===================== ========================
+Crossing registers beyond 30 ps, clock stage   94                    46
+Slew step                                      13 group buffers      13 group buffers
+                                               below 6 chains        in place of 6 stages
+First crossing pass, worst distance, routed    50.4 ps               41.5 ps
+First crossing pass, worst distance expected   41.6 ps               29.5 ps
+============================================== ===================== ========================
+
+The clock-stage figure is read on placement parasitics, the others by the
+crossing pass on the extracted routed top.
+
+6. Clean build 2: commit 97cfe76
+================================
+
+A fresh clone of commit 97cfe76 with ``build/`` linked to a new, empty
+cache folder started ``make signoff`` at 00:23. To be completed from it.

@@ -234,6 +234,29 @@ after the stage named. Cells are logic cells (no taps or fill).
      - not run
      - 16,872
      - 142,899 (die)
+   * - 017
+     - ``nlpc_top``
+     - global route, crossing leaves balanced to their partners' windows
+       (trial E and clean build 1, the same tree), 512 hold cells
+     - -374.2 (clock gate enables)
+     - -1,678
+     - +12.7 (FF)
+     - 0
+     - n/a
+     - 30,588 (with taps)
+     - 142,899 (die)
+   * - 017
+     - ``nlpc_top``
+     - clean build 1 (eaf45bb) to GDS, ``make signoff`` from an empty
+       folder: tile SIGNOFF PASS, top 29 passed and ``record`` failed;
+       flat crossing skew 40.6 ps
+     - +27.5
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 17,048
+     - 142,899 (die)
 
 2. Records
 ==========
@@ -278,3 +301,8 @@ after the stage named. Cells are logic cells (no taps or fill).
   clock tree and global route against release 1.0, the hold cells and
   margins, the SRAM read data's hold buffers and the scan shift in
   Verilator.
+
+* ``017-release-1.1.rst``: crossing leaves balanced to the middle of
+  their partners' windows, the scan-flop flavor swap for slew, the framer
+  inputs' hold read again, clean build 1 of release 1.1 and why its
+  crossing skew is missed, and the fix in clean build 2.

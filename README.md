@@ -10,11 +10,11 @@ slave with its clock crossing, the coefficient SRAM and its loader.
 
 ![Routed nlpc_top](doc/images/nlpc_top_routed.png)
 
-*The routed top level of build A (release 1.1 under way): 534.6 x 267.3
-um, lanes 0 to 15 in two rows of eight, the SRAM at the east edge, M1 to M7
-shown, drawn by `make top-picture` from its final database. The placed top
-of release 1.0 is in `doc/images/nlpc_top_placed.png` and the routed tile
-in `doc/images/nlpc_tile_routed.png`.*
+*The routed top level of clean build 1 of release 1.1 (commit eaf45bb):
+534.6 x 267.3 um, lanes 0 to 15 in two rows of eight, the SRAM at the east
+edge, M1 to M7 shown, drawn by `make top-picture` from its final database.
+The placed top of release 1.0 is in `doc/images/nlpc_top_placed.png` and
+the routed tile in `doc/images/nlpc_tile_routed.png`.*
 
 ## Status
 
@@ -27,66 +27,64 @@ and the project's own checks passed. The repository holds no release tag.
 **Release 1.1** is under way and not signed off. It rebuilds the top's
 clock around a designed spine (specification, section 6.1): an H-tree of
 15 fixed cells from the `clk` pin to the 16 tile clock pins, register
-lines that hang the top's own leaves off it, the chains stitched again by
-clock leaf, hold margins derived from measured movement (section 6.2), the
-kit's hold cells, and tile views written as the hand-off views are. The
-plan was reviewed again (plan review, section 3), and run record 016 holds
-the trials. Two development builds ran to GDS in this checkout, neither
-from an empty folder:
+lines that hang the top's own leaves off it, leaves with registers on
+paths across the tile boundary balanced to the middle of their tile
+partners' clock windows, the chains stitched again by clock leaf, hold
+margins derived from measured movement (section 6.2), the kit's hold
+cells, and tile views written as the hand-off views are, one corner a
+session. The plan was reviewed again (plan review, section 3); run records
+016 and 017 hold the trials and builds.
 
-- build A: the flow of commit 397e59c (BUFx2 hold cells, ECO hold margin
-  20 ps), 8 threads, in `build/`, with the top's sign-off, flat timing,
-  scan shift and workload power;
-- build B: the flow of commit c2b90df (hold cells HB1xp67 to HB4xp67, ECO
-  hold margin 10 ps), 4 threads, in a scratch folder, with sign-off less
-  DRC, LVS, coverage, mutants and record (those were not run), flat
-  timing, the scan shift, the hold report and workload power at TT. Its
-  spine cells' supply pins were connected on a copy of its final
-  database, as the flow does since commit 041dbe8.
+Clean build 1 is the first `make signoff` of release 1.1 from a fresh
+clone with `build/` linked to a new, empty cache folder, at commit
+eaf45bb (run record 017, section 4; 3 hours 18 minutes at 8 threads). It
+gave SIGNOFF PASS at `nlpc_tile`; at `nlpc_top` every check but `record`
+passed (29), and `record` failed because the top's cell area, wire length
+and power moved from release 1.0's recorded figures by design. Of the
+project's own checks, flat timing failed: the crossing-register skew is
+40.6 ps at SS against 30 ps. Every other own check passed: the scan shift
+of both levels, the four-state reset, the tile views against flat
+timing, the IR sum, workload power and the hand-off. `runs/signoff.csv`
+was not recorded from it, because its flat timing fails.
 
-The figures of release 1.0 and of both builds are given below, with the
-targets of release 1.1. The RTL is frozen at 4e06a93, and the testbench
-and its vectors are locked during the change.
+Clean build 2, at commit 97cfe76, carries the fix for that skew (run
+record 017, section 5): balance chains ahead of a leaf's own driver, and
+the ECO's group buffers in place of a chain's last stage. On build 1's
+placement that fix left 29.5 ps expected after the first crossing pass,
+against 41.6 ps. Build 2 was started from a fresh clone with an empty
+cache folder at 00:23 and had not ended at this commit; its figures are
+not in this README.
 
-| Figure | Specification or 1.1 target | Release 1.0 | Build A | Build B |
+The figures below are those of release 1.0 (run record 014), build B (run
+record 016, a development build not from an empty folder) and clean
+build 1 (run record 017), with the targets of release 1.1. The RTL is
+frozen at 4e06a93, and the testbench and its vectors are locked during the
+change.
+
+| Figure | Specification or 1.1 target | Release 1.0 | Build B | Clean build 1 (eaf45bb) |
 |---|---|---|---|---|
-| `clk` mean arrival at the top's registers, SS / FF | at most 450 / 280 ps | 742.4 / 449.5 ps | 421.8 / 258.3 ps | 419.5 / 256.5 ps |
-| Tile clock pins, SS / FF | | about 385 ps | 177 to 189 / 106 to 117 ps (clock stage) | the same tree |
-| Hold buffers at the top | at most 3,500 | 8,636 | 5,274 | 572 |
-| Placed cells at the top | at most 20,000 | 25,525 | 21,576 | 16,872 |
-| Clock tree buffers at the top | | 1,849 | 1,733 | 1,689 |
-| Workload power at TT: top's cells / of it clock / block | all lower than 1.0 | 24.47 / 9.40 / 233.5 mW | 20.73 / 6.73 / 229.8 mW | 18.69 / 6.56 / 227.7 mW |
-| Top setup, func, SS / TT / FF | met | +32.0 / +166.7 / +240.4 ps | +46.5 / +192.9 / +267.1 ps | +31.0 / +177.6 / +253.2 ps |
-| Top hold, both modes, SS / TT / FF | met | +25.2 / +17.5 / +8.7 ps | +27.7 / +17.8 / +10.1 ps | +26.1 / +18.6 / +10.6 ps |
-| Top port skew | at most 50 ps | 40.3 ps SS | 18.0 ps | 28.5 ps |
-| Top clock-pin slew | at most 60 ps at TT | 36.7 ps | 40.0 ps | 38.0 ps |
-| Top slew | at most 320 ps | 309.3 ps SS | 307.9 ps SS (`place4619/A`) | 319.8 ps SS (`u_output_capture/_0723_/A`) |
-| Flat timing, setup SS / hold FF | met | +27.3 / +7.8 ps | +38.8 / +5.3 ps | +28.2 / +5.3 ps |
-| Crossing-register skew, SS / FF | at most 30 ps | 27.2 / 24.8 ps | 48.6 / 26.1 ps (missed) | 35.1 / 22.5 ps (missed) |
-| Global route: hold buffers, stage time | | 5,570, 61.6 min | 1,603, 10.9 min | 498, 8.2 min (4 threads) |
-| Scan shift of the top | pass, under its time-out | PASS, 69 min (Icarus) | PASS through all 19 chains (Verilator) | PASS through all 19 chains (Verilator) |
-| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL: grid, ir, record (below) | 25 checks pass; DRC, LVS, coverage, mutants and record not run |
+| `clk` mean arrival at the top's registers, SS / FF | at most 450 / 280 ps | 742.4 / 449.5 ps | 419.5 / 256.5 ps | 414.4 / 253.6 ps |
+| Hold buffers at the top | at most 3,500 | 8,636 | 572 | 590 |
+| Placed cells at the top | at most 20,000 | 25,525 | 16,872 | 17,048 |
+| Clock tree buffers at the top | | 1,849 | 1,689 | 1,753 |
+| Workload power at TT: top's cells / of it clock / block | all lower than 1.0 | 24.47 / 9.40 / 233.5 mW | 18.69 / 6.56 / 227.7 mW | 19.20 / 7.05 / 228.2 mW |
+| Top setup, func, SS / TT / FF | met | +32.0 / +166.7 / +240.4 ps | +31.0 / +177.6 / +253.2 ps | +27.5 / +197.6 / +268.8 ps |
+| Top hold, both modes, SS / TT / FF | met | +25.2 / +17.5 / +8.7 ps | +26.1 / +18.6 / +10.6 ps | +24.0 / +17.6 / +10.3 ps |
+| Top port skew | at most 50 ps | 40.3 ps SS | 28.5 ps | 29.8 ps |
+| Top clock-pin slew | at most 60 ps at TT | 36.7 ps | 38.0 ps | 35.1 ps |
+| Top slew | at most 320 ps | 309.3 ps SS | 319.8 ps SS | 296.1 ps SS |
+| Flat timing, setup SS / hold FF | met | +27.3 / +7.8 ps | +28.2 / +5.3 ps | +27.2 / +5.2 ps |
+| Crossing-register skew, SS / FF | at most 30 ps | 27.2 / 24.8 ps | 35.1 / 22.5 ps (missed) | 40.6 / 23.3 ps (missed) |
+| IR drop at the top | at most 2.5% | 1.395% | 1.385% | 1.388% |
+| Scan shift of the top | pass, under its time-out | PASS, 69 min (Icarus) | PASS (Verilator) | PASS, 5 min (Verilator) |
+| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS | 25 checks pass; DRC, LVS, coverage, mutants and record not run | SIGNOFF FAIL: 29 passed, `record` failed |
+| Sign-off of the tile | SIGNOFF PASS | SIGNOFF PASS | (tile of 1.0) | SIGNOFF PASS |
 
-Build A's sign-off failed three checks. `grid` and `ir` failed because the
-15 spine cells' supply pins were left off the supply nets: the flow marks
-them against repair, and the global connection skips marked cells. The
-flow connects them before marking them since commit 041dbe8; on build A's
-final database with that connection made, `signoff run --only grid,ir`
-gave PASS for both (IR drop 1.387% at the top, against 1.395% in
-release 1.0 and the limit of 2.5%). `record` failed because the layout's
-cell area and wire length are no longer the ones recorded from release
-1.0, as expected for a new layout; `runs/signoff.csv` is recorded again from the clean
-build of release 1.1. The tile, unchanged, gave SIGNOFF PASS (28 passed).
-
-Build B meets the targets of release 1.1 for the clock arrival, hold
-buffers, cells and power, and misses the crossing skew (35.1 ps in flat
-timing at SS); its worst slew is 0.2 ps inside the limit. Its flow is the
-committed flow, less the supply connection of commit 041dbe8.
-
-Everything else of release 1.1 is open: the crossing skew (below), and
-the clean `make signoff` from a fresh clone to SIGNOFF PASS at both levels
-with `--release`, with its run record, the refreshed hand-off and
-integration notes, and `runs/signoff.csv` recorded from it.
+Clean build 1 meets the targets of release 1.1 for the clock arrival,
+hold buffers, cells and power, and keeps every sign-off margin of release
+1.0 but setup at SS (+27.5 against +32.0 ps, the slowest path now the
+reset synchronizer to lane 0's reset register) and flat hold at FF (+5.2
+against +7.8 ps). It misses the crossing skew.
 
 Figures that rest on estimates: everything on the SRAM's paths and power,
 whose kit view is typical only (derated by 10% for timing, and counted at
@@ -107,29 +105,33 @@ its figures are release 1.0's. Release 1.0 stays buildable from commit
 ## Open items
 
 Sign-off's pending list (`signoff/pending`) has no row, since no full
-sign-off of release 1.1 has run from a clean checkout. The following are
-open or listed as weaknesses.
+sign-off of release 1.1 has passed from a clean checkout yet. The following
+are open or listed as weaknesses.
 
-- Crossing skew: build B misses the 30 ps by 5.1 ps at SS in flat timing
-  (35.1 ps), with lane 5's, 9's and 11's reset registers the latest by the
-  tile windows (31.1, 29.9 and 27.9 ps). In build A the ungated control registers of lanes 9 and
-  11 (`rst_n`, `win_valid`, `win_swap`, `coef_strobe`) sat on one leaf that
-  spans both lanes. The balance step gave the leaf one delay chain, the
-  ECO's slew step split its far end with a group buffer, and those
-  registers ended 46 ps after their tiles' partners (flat timing 48.6 ps at
-  SS against 30). Every other crossing register was within 26 ps. A first
-  fix, one chain for each part of such a leaf in the balance step, left
-  other groups up to 76 ps late on a trial tree and was taken out again
-  (run record 016).
-- Delay chains: the balance step still adds about 760 delay buffers,
-  mostly in front of ungated flip-flops and shallow gated leaves, which
-  reach their leaves about 200 ps before the deepest ones. Chains on
-  groups that are neither crossing nor port registers were not taken out.
-- The framer's inputs: in build A the median input path needs 53.2 ps of
-  added hold delay at FF, and its clock spread is 49.4 ps, not smaller than
-  release 1.0's 46.2 ps although the insertion fell from 449.5 to 258.3 ps
-  at FF. The cause was not found (run record 016, sections 4 and 7); with
-  BUFx2 cells these inputs took 1,621 of build A's hold buffers.
+- Crossing skew: clean build 1 misses the 30 ps by 10.6 ps at SS in flat
+  timing (40.6 ps), build B by 5.1 ps (35.1 ps), build A by 18.6 ps. In
+  build 1 the ungated control registers of two neighbouring lanes hang on
+  one register line 64 to 65 um across; the balance chain's last BUFx4
+  drove them from their centre, the routed leaf broke the clock-pin slew,
+  and the ECO's slew step added a group buffer below the chain, a stage
+  the balance had not counted (run record 017, section 5). Build 2 carries
+  the fix; a first fix of the same leaves (one chain for each part of the
+  leaf) and the balance to the partners' windows did not close it.
+- `runs/signoff.csv` holds release 1.0's figures, so the top's `record`
+  check fails on every release 1.1 layout until it is recorded from the
+  release build.
+- Delay chains: of the 801 balance buffers of build 1's clock stage, 667
+  stand above registers on paths across the tile boundary and 65 above
+  port registers alone, which the crossing and port skews need; 69 stand
+  above registers with neither kind of path and were not taken out (run
+  record 017, section 1).
+- The framer's inputs still take most of the hold cells (281 of 590 in
+  build 1). Their hold need was read again (run record 017, section 3):
+  the shorter insertion took 19 ps off the derates' share at FF, but the
+  input capture's registers now sit 29.6 ps after the register that the
+  input budget refers to (10.3 ps in release 1.0), because the balance sets
+  them against the latest tile while the budget counts from the mean of
+  all registers. A capture leaf balanced to the mean was not tried.
 - The bound on `scan_en` and `test_mode` by the shift period in the flow's
   constraints has a written reason but no proof or testbench assertion,
   because the tester drives both pins; sign-off's constraints do not carry
@@ -186,8 +188,9 @@ side where they are independent (`scripts/signoff_build.sh`, logs in
 `build/logs`), the sign-off command at both levels and the project's own
 checks: flat timing, the tile views against flat timing, the IR sum, the
 four-state reset, the scan shift through every chain, workload power by
-corner, and the hand-off. It takes about five and a half hours at 8 threads
-(run record 014). Stages run again only when the content of their inputs
+corner, and the hand-off. It took 3 hours 18 minutes at 8 threads for
+clean build 1 of release 1.1 (run record 017), and about five hours for
+release 1.0 (run record 014). Stages run again only when the content of their inputs
 changes, and their stamps count paths from the checkout, so a checkout laid
 anew at another path keeps them (builds stamped before commit 33ec624
 run once more). `build/` may be a link to a cache folder. `make top-hold-report`
