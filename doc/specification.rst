@@ -404,8 +404,13 @@ the port, the earliest and latest tile register behind it). A lane's
 partners sit up to 12 ps apart from tile to tile and up to 34 ps apart
 inside a tile (``rst_n``), so a single target for the die left the lane
 reset registers and the output capture 13 to 29 ps after the middle of
-their windows. Leaves later than their target are named in the clock
-stage's log and are left to the ECO's crossing step.
+their windows. A leaf's chain stands ahead of the leaf's own driver where
+that driver is the tree builder's and drives registers alone, so that the
+leaf keeps the driver that the tree builder sized for its slew, and where
+the ECO must still split a long leaf for slew, its group buffers take the
+place of the chain's last stage, so that the leaf keeps the number of
+stages the balance set. Leaves later than their target are named in the
+clock stage's log and are left to the ECO's crossing step.
 
 The SRAM's clock pin keeps its own buffer, tapped from the register tree
 above the registers that write and address it, at the latest tap that
