@@ -208,7 +208,7 @@ that depends on anything else reads wrong bits. Nearly all of the top's run is V
 build of the model, and the shift itself takes seconds. `--break` leaves one
 flop out of a chain, and the check then fails.
 
-The test command, which CI runs (8 minutes 48 seconds, 6 passed and 0 failed, on a fresh clone of 041dbe8 with an empty HOME; later commits change documents and the picture alone):
+The test command, which CI runs (13 minutes 41 seconds beside two layout builds, 6 passed and 0 failed, on a fresh clone of 7ed13e9 with an empty HOME; later commits change documents alone):
 
 ```
 make ci
