@@ -244,8 +244,42 @@ First crossing pass, worst distance expected   41.6 ps               29.5 ps
 The clock-stage figure is read on placement parasitics, the others by the
 crossing pass on the extracted routed top.
 
+Trial F then ran the other two crossing passes and the final stage, and
+flat timing of its final top in mode ``func`` at SS and FF (mode
+``shift`` was not run, so the run's own verdict counts 19 endpoints that
+only that mode times as untimed, and says FAIL for that alone):
+
+======================================== ===================== =====================
+Figure                                   Clean build 1         Trial F
+======================================== ===================== =====================
+Final swaps: worst distance, before      36.7 ps               29.4 ps
+Final swaps: worst distance, after       36.7 ps               24.7 ps
+Flow's setup SS / hold, after swaps      +27.5 / +10.3 ps      +24.2 / +10.2 ps
+Flat crossing skew, SS / FF              40.6 / 23.3 ps        27.3 / 22.5 ps
+Flat setup SS / hold FF, ``func``        +27.2 / +5.2 ps       +23.8 / +5.3 ps
+======================================== ===================== =====================
+
+::
+
+    FLAT func  slow setup_ps=23.8 hold_ps=25.8 cross_skew_ps=27.3 result=PASS
+    FLAT func  fast setup_ps=270.5 hold_ps=5.3 cross_skew_ps=22.5 result=PASS
+    out  -27.3 ps  g_lane[13].u_lane_regs/rst_n$_DFF_P_/CLK -> g_lane[13].u_tile/u_coef.active_codes[89]$_SDFF_PN0_/CLK
+    out   21.6 ps  g_lane[2].u_lane_regs/rst_n$_DFF_P_/CLK -> g_lane[2].u_tile/valid[7]$_SDFF_PN0_/CLK
+
+Lane 5's reset register, the latest in builds B and 1, is now 10.3 ps
+after its earliest partner at SS. The flow's final estimate was again
+below flat timing, by 2.6 ps (4.0 ps in build 1 and build B). Trial F was
+not signed off. Its final stage ran by hand on the third crossing pass's
+database, after a first attempt to run it through ``make top-final`` with
+the tile's GDS named on the command line changed every stage's inputs and
+started the flow again from placement (stopped).
+
 6. Clean build 2: commit 97cfe76
 ================================
 
 A fresh clone of commit 97cfe76 with ``build/`` linked to a new, empty
-cache folder started ``make signoff`` at 00:23. To be completed from it.
+cache folder started ``make signoff`` at 00:23, beside trial F. Its tile
+and views were done at 00:50, the tile's sign-off gave SIGNOFF PASS (28
+passed), the tile's scan shift and the four-state reset passed, and its top
+had passed the first ECO pass at 02:00. Its results, the recording of ``runs/signoff.csv`` from it and the
+release runs are to be added to this record.

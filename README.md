@@ -49,11 +49,13 @@ was not recorded from it, because its flat timing fails.
 
 Clean build 2, at commit 97cfe76, carries the fix for that skew (run
 record 017, section 5): balance chains ahead of a leaf's own driver, and
-the ECO's group buffers in place of a chain's last stage. On build 1's
-placement that fix left 29.5 ps expected after the first crossing pass,
-against 41.6 ps. Build 2 was started from a fresh clone with an empty
-cache folder at 00:23 and had not ended at this commit; its figures are
-not in this README.
+the ECO's group buffers in place of a chain's last stage. Trial F ran the
+same flow on build 1's placement to its final stage in a scratch folder,
+and its flat timing in mode `func` gave a crossing skew of 27.3 ps at SS
+and 22.5 ps at FF (setup +23.8 ps at SS, hold +5.3 ps at FF); it was not
+signed off. Build 2 was started from a fresh clone with an empty cache
+folder at 00:23; its tile gave SIGNOFF PASS, and its top had not ended at
+this commit, so its figures are not in this README.
 
 The figures below are those of release 1.0 (run record 014), build B (run
 record 016, a development build not from an empty folder) and clean
@@ -114,9 +116,12 @@ are open or listed as weaknesses.
   one register line 64 to 65 um across; the balance chain's last BUFx4
   drove them from their centre, the routed leaf broke the clock-pin slew,
   and the ECO's slew step added a group buffer below the chain, a stage
-  the balance had not counted (run record 017, section 5). Build 2 carries
-  the fix; a first fix of the same leaves (one chain for each part of the
-  leaf) and the balance to the partners' windows did not close it.
+  the balance had not counted (run record 017, section 5). A first fix of
+  the same leaves (one chain for each part of the leaf) and the balance
+  to the partners' windows did not close it; the fix of commit 97cfe76
+  gave 27.3 ps at SS on trial F, and clean build 2 carries it. Until build
+  2 has ended, the skew stays open, with the flow's own estimate 2.6 to
+  4.0 ps below flat timing in every build so far.
 - `runs/signoff.csv` holds release 1.0's figures, so the top's `record`
   check fails on every release 1.1 layout until it is recorded from the
   release build.
