@@ -277,9 +277,63 @@ started the flow again from placement (stopped).
 6. Clean build 2: commit 97cfe76
 ================================
 
-A fresh clone of commit 97cfe76 with ``build/`` linked to a new, empty
-cache folder started ``make signoff`` at 00:23, beside trial F. Its tile
-and views were done at 00:50, the tile's sign-off gave SIGNOFF PASS (28
-passed), the tile's scan shift and the four-state reset passed, and its top
-had passed the first ECO pass at 02:00. Its results, the recording of ``runs/signoff.csv`` from it and the
-release runs are to be added to this record.
+A fresh clone of commit 97cfe76, with ``build/`` linked to a new, empty
+cache folder, ran ``make signoff`` from 00:23 to 03:45 (3 hours 23
+minutes, 8 threads for each stage, beside trial F for its first two
+hours). Its clock stage, ECO passes and final swaps gave the same figures
+as trial F at 7 threads (811 balance buffers, 161 crossing delay buffers
+in the first crossing pass, worst distance 24.7 ps after the swaps).
+
+::
+
+    signoff_tile: SIGNOFF PASS nlpc_tile: 28 passed
+    signoff_top: SIGNOFF FAIL nlpc_top (not signed off): 29 passed; failed: record
+    FLAT func  slow setup_ps=23.8 hold_ps=25.8 cross_skew_ps=27.3 result=PASS
+    FLAT func  fast setup_ps=270.5 hold_ps=5.3 cross_skew_ps=22.5 result=PASS
+    FLAT shift slow setup_ps=740.0 hold_ps=25.8 cross_skew_ps=27.3 result=PASS
+    FLAT shift fast setup_ps=873.2 hold_ps=5.3 cross_skew_ps=22.5 result=PASS
+    flat timing: PASS
+    SCAN PASS (both levels), 4STATE PASS, tile liberty check: PASS (flow and hand-off views)
+    ir_sum: PASS
+    signoff_build: FAIL (signoff_top, on record alone)
+
+Every part but the top's sign-off ended with status 0; the top's sign-off
+failed ``record`` alone, against release 1.0's recorded cell area, wire
+length and power, which the new top moves by design.
+
+======================================== ===================== =====================
+Figure                                   Release 1.0           Clean build 2
+======================================== ===================== =====================
+``clk`` mean arrival, SS / FF            742.4 / 449.5 ps      415.6 / 254.7 ps
+Top cells                                25,525                17,109
+Hold buffers                             8,636                 616
+Clock tree buffers                       1,849                 1,759
+Top setup, func, SS / TT / FF            +32.0 / +166.7 /      +24.2 / +196.7 /
+                                         +240.4 ps             +272.6 ps
+Top hold, SS / TT / FF                   +25.2 / +17.5 /       +26.0 / +18.0 /
+                                         +8.7 ps               +10.2 ps
+Port skew                                40.3 ps               25.3 ps
+Clock-pin slew at TT                     36.7 ps               37.3 ps
+Worst slew, SS                           309.3 ps              301.3 ps
+Flat setup SS, hold FF                   +27.3, +7.8 ps        +23.8, +5.3 ps
+Crossing skew, SS / FF                   27.2 / 24.8 ps        27.3 / 22.5 ps
+Top's cells at TT / of it clock          24.47 / 9.40 mW       19.37 / 7.24 mW
+Block at TT (sign-off)                   233.5 mW              228.4 mW
+IR drop at the top                       1.395%                1.388%
+======================================== ===================== =====================
+
+Top cells by origin: logic 9,338, repair 4,225, clock tree 1,759, port
+buffers 873, hold 616, crossing delay 167, leaf gates 113, enable tree 18.
+Hold buffers by group at FF: framer inputs 274 (250 at global route),
+window-register scan links 112, window to beat registers 47, register
+file to bridge 34, and fewer for each other group.
+
+Margins given up against release 1.0: setup at SS (+24.2 against +32.0
+ps; the slowest path runs from the reset synchronizer to lane 0's reset
+register), flat setup at SS (+23.8 against +27.3 ps), flat hold at FF
+(+5.3 against +7.8 ps) and the crossing skew at SS (27.3 against 27.2
+ps). Hold at FF, port skew and the worst slew have more room than in
+release 1.0.
+
+The recording of ``runs/signoff.csv`` from this build and the release
+runs are given in section 7.

@@ -49,44 +49,46 @@ was not recorded from it, because its flat timing fails.
 
 Clean build 2, at commit 97cfe76, carries the fix for that skew (run
 record 017, section 5): balance chains ahead of a leaf's own driver, and
-the ECO's group buffers in place of a chain's last stage. Trial F ran the
-same flow on build 1's placement to its final stage in a scratch folder,
-and its flat timing in mode `func` gave a crossing skew of 27.3 ps at SS
-and 22.5 ps at FF (setup +23.8 ps at SS, hold +5.3 ps at FF); it was not
-signed off. Build 2 was started from a fresh clone with an empty cache
-folder at 00:23; its tile gave SIGNOFF PASS, and its top had not ended at
-this commit, so its figures are not in this README.
+the ECO's group buffers in place of a chain's last stage. Its `make
+signoff` from a fresh clone with `build/` linked to a new, empty cache
+folder (run record 017, section 6; 3 hours 23 minutes) gave SIGNOFF PASS
+at `nlpc_tile`, 29 passed checks at `nlpc_top` with `record` failed on
+release 1.0's recorded figures alone, and every own check passed: flat
+timing in both modes at SS and FF with a crossing skew of 27.3 ps at SS
+and 22.5 ps at FF, the scan shift of both levels, the four-state reset,
+the tile views against flat timing, the IR sum, workload power and the
+hand-off. The recording of `runs/signoff.csv` from it and the release runs
+are in run record 017, section 7, and below.
 
-The figures below are those of release 1.0 (run record 014), build B (run
-record 016, a development build not from an empty folder) and clean
-build 1 (run record 017), with the targets of release 1.1. The RTL is
-frozen at 4e06a93, and the testbench and its vectors are locked during the
-change.
+The figures below are those of release 1.0 (run record 014) and of clean
+builds 1 and 2 of release 1.1 (run record 017), with the targets of
+release 1.1. The RTL is frozen at 4e06a93, and the testbench and its
+vectors are locked during the change.
 
-| Figure | Specification or 1.1 target | Release 1.0 | Build B | Clean build 1 (eaf45bb) |
+| Figure | Specification or 1.1 target | Release 1.0 | Clean build 1 (eaf45bb) | Clean build 2 (97cfe76) |
 |---|---|---|---|---|
-| `clk` mean arrival at the top's registers, SS / FF | at most 450 / 280 ps | 742.4 / 449.5 ps | 419.5 / 256.5 ps | 414.4 / 253.6 ps |
-| Hold buffers at the top | at most 3,500 | 8,636 | 572 | 590 |
-| Placed cells at the top | at most 20,000 | 25,525 | 16,872 | 17,048 |
-| Clock tree buffers at the top | | 1,849 | 1,689 | 1,753 |
-| Workload power at TT: top's cells / of it clock / block | all lower than 1.0 | 24.47 / 9.40 / 233.5 mW | 18.69 / 6.56 / 227.7 mW | 19.20 / 7.05 / 228.2 mW |
-| Top setup, func, SS / TT / FF | met | +32.0 / +166.7 / +240.4 ps | +31.0 / +177.6 / +253.2 ps | +27.5 / +197.6 / +268.8 ps |
-| Top hold, both modes, SS / TT / FF | met | +25.2 / +17.5 / +8.7 ps | +26.1 / +18.6 / +10.6 ps | +24.0 / +17.6 / +10.3 ps |
-| Top port skew | at most 50 ps | 40.3 ps SS | 28.5 ps | 29.8 ps |
-| Top clock-pin slew | at most 60 ps at TT | 36.7 ps | 38.0 ps | 35.1 ps |
-| Top slew | at most 320 ps | 309.3 ps SS | 319.8 ps SS | 296.1 ps SS |
-| Flat timing, setup SS / hold FF | met | +27.3 / +7.8 ps | +28.2 / +5.3 ps | +27.2 / +5.2 ps |
-| Crossing-register skew, SS / FF | at most 30 ps | 27.2 / 24.8 ps | 35.1 / 22.5 ps (missed) | 40.6 / 23.3 ps (missed) |
-| IR drop at the top | at most 2.5% | 1.395% | 1.385% | 1.388% |
-| Scan shift of the top | pass, under its time-out | PASS, 69 min (Icarus) | PASS (Verilator) | PASS, 5 min (Verilator) |
-| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS | 25 checks pass; DRC, LVS, coverage, mutants and record not run | SIGNOFF FAIL: 29 passed, `record` failed |
-| Sign-off of the tile | SIGNOFF PASS | SIGNOFF PASS | (tile of 1.0) | SIGNOFF PASS |
+| `clk` mean arrival at the top's registers, SS / FF | at most 450 / 280 ps | 742.4 / 449.5 ps | 414.4 / 253.6 ps | 415.6 / 254.7 ps |
+| Hold buffers at the top | at most 3,500 | 8,636 | 590 | 616 |
+| Placed cells at the top | at most 20,000 | 25,525 | 17,048 | 17,109 |
+| Clock tree buffers at the top | | 1,849 | 1,753 | 1,759 |
+| Workload power at TT: top's cells / of it clock / block | all lower than 1.0 | 24.47 / 9.40 / 233.5 mW | 19.20 / 7.05 / 228.2 mW | 19.37 / 7.24 / 228.4 mW |
+| Top setup, func, SS / TT / FF | met | +32.0 / +166.7 / +240.4 ps | +27.5 / +197.6 / +268.8 ps | +24.2 / +196.7 / +272.6 ps |
+| Top hold, both modes, SS / TT / FF | met | +25.2 / +17.5 / +8.7 ps | +24.0 / +17.6 / +10.3 ps | +26.0 / +18.0 / +10.2 ps |
+| Top port skew | at most 50 ps | 40.3 ps | 29.8 ps | 25.3 ps |
+| Top clock-pin slew | at most 60 ps at TT | 36.7 ps | 35.1 ps | 37.3 ps |
+| Top slew | at most 320 ps | 309.3 ps SS | 296.1 ps SS | 301.3 ps SS |
+| Flat timing, setup SS / hold FF | met | +27.3 / +7.8 ps | +27.2 / +5.2 ps | +23.8 / +5.3 ps |
+| Crossing-register skew, SS / FF | at most 30 ps | 27.2 / 24.8 ps | 40.6 / 23.3 ps (missed) | 27.3 / 22.5 ps |
+| IR drop at the top | at most 2.5% | 1.395% | 1.388% | 1.388% |
+| Scan shift of the top | pass, under its time-out | PASS, 69 min (Icarus) | PASS, 5 min (Verilator) | PASS, 6 min (Verilator) |
+| Sign-off of the top (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS | 29 passed, `record` failed | 29 passed, `record` failed |
+| Sign-off of the tile | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
-Clean build 1 meets the targets of release 1.1 for the clock arrival,
-hold buffers, cells and power, and keeps every sign-off margin of release
-1.0 but setup at SS (+27.5 against +32.0 ps, the slowest path now the
-reset synchronizer to lane 0's reset register) and flat hold at FF (+5.2
-against +7.8 ps). It misses the crossing skew.
+Clean build 2 meets every target of release 1.1 for the clock arrival,
+hold buffers, cells and power. Against release 1.0 it gives up setup at
+SS (+24.2 against +32.0 ps, the slowest path now the reset synchronizer
+to lane 0's reset register), flat setup at SS (+23.8 against +27.3 ps),
+flat hold at FF (+5.3 against +7.8 ps) and 0.1 ps of crossing skew at SS.
 
 Figures that rest on estimates: everything on the SRAM's paths and power,
 whose kit view is typical only (derated by 10% for timing, and counted at
@@ -110,18 +112,11 @@ Sign-off's pending list (`signoff/pending`) has no row, since no full
 sign-off of release 1.1 has passed from a clean checkout yet. The following
 are open or listed as weaknesses.
 
-- Crossing skew: clean build 1 misses the 30 ps by 10.6 ps at SS in flat
-  timing (40.6 ps), build B by 5.1 ps (35.1 ps), build A by 18.6 ps. In
-  build 1 the ungated control registers of two neighbouring lanes hang on
-  one register line 64 to 65 um across; the balance chain's last BUFx4
-  drove them from their centre, the routed leaf broke the clock-pin slew,
-  and the ECO's slew step added a group buffer below the chain, a stage
-  the balance had not counted (run record 017, section 5). A first fix of
-  the same leaves (one chain for each part of the leaf) and the balance
-  to the partners' windows did not close it; the fix of commit 97cfe76
-  gave 27.3 ps at SS on trial F, and clean build 2 carries it. Until build
-  2 has ended, the skew stays open, with the flow's own estimate 2.6 to
-  4.0 ps below flat timing in every build so far.
+- Crossing skew: closed in clean build 2 (27.3 ps at SS, 22.5 ps at FF,
+  limit 30 ps), with 2.7 ps of room at SS. Builds A, B and clean build 1
+  missed it (48.6, 35.1 and 40.6 ps); the cause and the fix are in run
+  record 017, section 5. The flow's own estimate ran 2.6 to 4.0 ps below
+  flat timing in every build.
 - `runs/signoff.csv` holds release 1.0's figures, so the top's `record`
   check fails on every release 1.1 layout until it is recorded from the
   release build.
