@@ -64,14 +64,16 @@ west to east.
 The port budgets count from the mean clock arrival at the macro's
 registers, so the chip must balance the framer's and the pulse shaper's
 registers against the insertion delays in the following table, measured on
-the signed-off layout from the clock pins. ``clk`` is balanced to the
-tiles' own insertion, which is why its latency is long.
+the layout of clean build 2 of release 1.1 (run record 017) from the clock pins. ``clk``
+reaches the 16 tile clock pins through a spine of 15 fixed cells
+(specification, section 6.1), and the top's own registers are balanced to
+the tiles' registers behind them.
 
 ======== ======================= =======================
 Clock    Mean arrival at SS      Mean arrival at FF
 ======== ======================= =======================
-``clk``  742.4 ps                449.5 ps
-``hclk`` 144.2 ps                82.0 ps
+``clk``  415.6 ps                254.7 ps
+``hclk`` 140.8 ps                81.0 ps
 ======== ======================= =======================
 
 3.2 Port budgets
@@ -83,6 +85,8 @@ output. The constraint files of the hand-off hold the same budgets with the
 clock arrival at one reference register added, so that they read with
 propagated clocks in any timer. Each file is valid at its own corner only,
 because the reference register's arrival differs between SS and FF.
+``nlpc_top_clock_arrival.csv`` names each reference register with its
+early and late arrival at each corner.
 
 =========================================== ======= ===================
 Ports                                       Clock   Setup budget
@@ -134,7 +138,7 @@ a tile (run record 014).
 
 The following table gives the power at each corner with the toggle activity
 of the sustained workload run (``clk`` at 1 GHz, ``hclk`` at 400 MHz), and
-the current on VDD (run record 014). The block's power is that of the top's
+the current on VDD (clean build 2 of release 1.1, run record 017). The block's power is that of the top's
 own cells, 16 tiles and the SRAM. The SRAM is taken at the specification's
 4 mW at every corner, an estimate, because the kit's model is a typical
 view alone. All three corners use the routed parasitics of the kit's one
@@ -144,15 +148,14 @@ corner.
 ====== ====== =========== ======== ========= ====== ======== ========
 Corner VDD    Temperature Tile     Top cells SRAM   Block    Current
 ====== ====== =========== ======== ========= ====== ======== ========
-SS     0.63 V 100 C       10.51 mW 19.92 mW  4 mW   192.1 mW 305.0 mA
-TT     0.70 V 25 C        12.64 mW 24.47 mW  4 mW   230.7 mW 329.5 mA
-FF     0.77 V 0 C         16.82 mW 32.05 mW  4 mW   305.1 mW 396.3 mA
+SS     0.63 V 100 C       10.51 mW 15.82 mW  4 mW   188.0 mW 298.5 mA
+TT     0.70 V 25 C        12.64 mW 19.37 mW  4 mW   225.6 mW 322.3 mA
+FF     0.77 V 0 C         16.82 mW 25.32 mW  4 mW   298.4 mW 387.5 mA
 ====== ====== =========== ======== ========= ====== ======== ========
 
-The clock trees take about 15% of the block's power at each corner, 38% to
-40% of the top's own cells and 12% to 13% of a tile's. Sign-off's power run
-at TT gives 233.5 mW for the block, because it counts the SRAM's Liberty
-power of 2.8 mW as well as the 4 mW.
+The clock trees take 14% to 15% of the block's power. Sign-off's power run
+at TT gives 228.4 mW for the block, because it counts the SRAM's Liberty
+power as well as the 4 mW.
 
 5. Software
 ===========

@@ -103,8 +103,10 @@ FF with its comparison against flat timing; the top's constraints of modes
 `func` and `shift` at SS and FF with every figure resolved, and the clock
 arrivals they rest on; the pin order; and the flat timing reports.
 `doc/integration.rst` tells how to place, clock, power and time the macro;
-its figures are release 1.0's. Release 1.0 stays buildable from commit
-24bd22d.
+its clock insertion, reference registers and power are those of clean
+build 2 of release 1.1 (run record 017), and its other figures are
+unchanged from release 1.0. Release 1.0 stays buildable from commit
+24bd22d, with its own integration notes at that commit.
 
 ## Open items
 
