@@ -337,3 +337,17 @@ release 1.0.
 
 The recording of ``runs/signoff.csv`` from this build and the release
 runs are given in section 7.
+
+7. Record and release runs on clean build 2
+===========================================
+
+On clean build 2's folder, from a second clone of commit 97cfe76:
+
+- ``signoff run signoff/nlpc_tile.toml --release`` (own output folder):
+  SIGNOFF PASS nlpc_tile, 28 passed.
+- ``signoff run signoff/nlpc_top.toml --record`` (4 cores, own output
+  folder), started at 02:58 once the top's flow had ended, to write the
+  top's figures to ``runs/signoff.csv``: see below.
+- ``signoff run signoff/nlpc_top.toml --release`` at the top was not run,
+  since it must read the recorded figures and the session's time ran out
+  before the recording ended.
