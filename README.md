@@ -119,16 +119,19 @@ are open or listed as weaknesses.
   missed it (48.6, 35.1 and 40.6 ps); the cause and the fix are in run
   record 017, section 5. The flow's own estimate ran 2.6 to 4.0 ps below
   flat timing in every build.
-- `runs/signoff.csv` holds release 1.0's figures, so the top's `record`
-  check fails on every release 1.1 layout until it is recorded from the
-  release build.
+- Release steps left: `runs/signoff.csv` holds release 1.0's figures, so
+  the top's `record` check fails on every release 1.1 layout until it is
+  recorded from clean build 2 (`signoff run --record`, run record 017,
+  section 7); then the top's `signoff run --release`, and the release
+  commit named in the release section. The tile's `--release` run on
+  clean build 2 passed.
 - Delay chains: of the 801 balance buffers of build 1's clock stage, 667
   stand above registers on paths across the tile boundary and 65 above
   port registers alone, which the crossing and port skews need; 69 stand
   above registers with neither kind of path and were not taken out (run
   record 017, section 1).
-- The framer's inputs still take most of the hold cells (281 of 590 in
-  build 1). Their hold need was read again (run record 017, section 3):
+- The framer's inputs still take most of the hold cells (274 of 616 in
+  clean build 2). Their hold need was read again (run record 017, section 3):
   the shorter insertion took 19 ps off the derates' share at FF, but the
   input capture's registers now sit 29.6 ps after the register that the
   input budget refers to (10.3 ps in release 1.0), because the balance sets
