@@ -347,7 +347,9 @@ On clean build 2's folder, from a second clone of commit 97cfe76:
   SIGNOFF PASS nlpc_tile, 28 passed.
 - ``signoff run signoff/nlpc_top.toml --record`` (4 cores, own output
   folder), started at 02:58 once the top's flow had ended, to write the
-  top's figures to ``runs/signoff.csv``: see below.
+  top's figures to ``runs/signoff.csv``: it had not ended when this
+  record was written (its DRC at 234 of 292 windows at 04:08), so
+  ``runs/signoff.csv`` still holds release 1.0's figures for the top.
 - ``signoff run signoff/nlpc_top.toml --release`` at the top was not run,
   since it must read the recorded figures and the session's time ran out
   before the recording ended.
