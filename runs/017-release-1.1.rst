@@ -346,10 +346,39 @@ On clean build 2's folder, from a second clone of commit 97cfe76:
 - ``signoff run signoff/nlpc_tile.toml --release`` (own output folder):
   SIGNOFF PASS nlpc_tile, 28 passed.
 - ``signoff run signoff/nlpc_top.toml --record`` (4 cores, own output
-  folder), started at 02:58 once the top's flow had ended, to write the
-  top's figures to ``runs/signoff.csv``: it had not ended when this
-  record was written (its DRC at 234 of 292 windows at 04:08), so
-  ``runs/signoff.csv`` still holds release 1.0's figures for the top.
-- ``signoff run signoff/nlpc_top.toml --release`` at the top was not run,
-  since it must read the recorded figures and the session's time ran out
-  before the recording ended.
+  folder), started at 02:58 once the top's flow had ended: it had not
+  ended when the session's runs stopped (its DRC at 234 of 292 windows),
+  and left no figures.
+- ``signoff run signoff/nlpc_top.toml --record`` again, on all 15 cores
+  and its own output folder, in the same clone and on the same build
+  folder: SIGNOFF PASS nlpc_top, 29 passed, with ``record`` not
+  applicable (18 figures written to ``runs/signoff.csv``, not compared),
+  in 23 minutes (DRC 1,366 s, mutants 708 s, LVS 505 s). The verdict of
+  every other check equals that of clean build 2's own sign-off run.
+
+The recording changed seven of the top's rows of ``runs/signoff.csv``:
+
+=================== ============== ==============
+Figure              Release 1.0    Clean build 2
+=================== ============== ==============
+``cell_area_um2``   3,596.3        2,771.76
+``wire_length_um``  419,819        371,736
+``power_mw``        233.504        228.4
+``setup_slack_ns``  0.032007       0.024223
+``hold_slack_ns``   0.008695       0.010212
+``timed_endpoints`` 24,587         24,457
+``synth_cells``     9,472          9,471
+=================== ============== ==============
+
+The top's other rows (die and core area, aspect ratio, period,
+exceptions, excepted endpoints, maximum delays and the bench's figures)
+are unchanged. The tile's rows were not recorded again: the figures of
+the tile's release run on clean build 2 equal its recorded rows
+(cell area 3,272.92 um2, wire length 117,216 um, power 12.6382 mW, setup
++24.6 ps, hold +4.4 ps, 6,218 endpoints, 24,951 synthesized cells),
+since the tile's layout is release 1.0's: the routed netlist and DEF
+of clean build 2's tile (``6_final.v``, ``6_final.def``) have the same
+SHA-256 sums as those of release 1.0's clean build (run record 014).
+
+The top's ``signoff run --release``, which reads the recorded figures,
+is run on the commit that carries them; its result is in section 8.

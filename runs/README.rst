@@ -257,6 +257,19 @@ after the stage named. Cells are logic cells (no taps or fill).
      - 0
      - 17,048
      - 142,899 (die)
+   * - 017
+     - ``nlpc_top``
+     - clean build 2 (97cfe76) to GDS, ``make signoff`` from an empty
+       folder: tile SIGNOFF PASS; top 29 passed with ``record`` failed on
+       release 1.0's figures, then SIGNOFF PASS in the recording run;
+       flat crossing skew 27.3 ps
+     - +24.2
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 17,109
+     - 142,899 (die)
 
 2. Records
 ==========
@@ -305,4 +318,5 @@ after the stage named. Cells are logic cells (no taps or fill).
 * ``017-release-1.1.rst``: crossing leaves balanced to the middle of
   their partners' windows, the scan-flop flavor swap for slew, the framer
   inputs' hold read again, clean build 1 of release 1.1 and why its
-  crossing skew is missed, and the fix in clean build 2.
+  crossing skew is missed, the fix in clean build 2, the recording of
+  ``runs/signoff.csv`` from it and the release runs of version 1.1.

@@ -57,8 +57,10 @@ release 1.0's recorded figures alone, and every own check passed: flat
 timing in both modes at SS and FF with a crossing skew of 27.3 ps at SS
 and 22.5 ps at FF, the scan shift of both levels, the four-state reset,
 the tile views against flat timing, the IR sum, workload power and the
-hand-off. The recording of `runs/signoff.csv` from it and the release runs
-are in run record 017, section 7, and below.
+hand-off. `runs/signoff.csv` was then recorded from clean build 2 by
+`signoff run --record` on its folder, which gave SIGNOFF PASS at
+`nlpc_top` (29 passed, run record 017, section 7); the release runs
+follow on the commit that carries those figures.
 
 The figures below are those of release 1.0 (run record 014) and of clean
 builds 1 and 2 of release 1.1 (run record 017), with the targets of
@@ -81,7 +83,7 @@ vectors are locked during the change.
 | Crossing-register skew, SS / FF | at most 30 ps | 27.2 / 24.8 ps | 40.6 / 23.3 ps (missed) | 27.3 / 22.5 ps |
 | IR drop at the top | at most 2.5% | 1.395% | 1.388% | 1.388% |
 | Scan shift of the top | pass, under its time-out | PASS, 69 min (Icarus) | PASS, 5 min (Verilator) | PASS, 6 min (Verilator) |
-| Sign-off of the top (`make signoff`) | SIGNOFF PASS | SIGNOFF PASS | 29 passed, `record` failed | 29 passed, `record` failed |
+| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS | 29 passed, `record` failed | 29 passed, `record` failed on 1.0's figures in `make signoff`; SIGNOFF PASS in the recording run |
 | Sign-off of the tile | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 Clean build 2 meets every target of release 1.1 for the clock arrival,
@@ -119,12 +121,9 @@ are open or listed as weaknesses.
   missed it (48.6, 35.1 and 40.6 ps); the cause and the fix are in run
   record 017, section 5. The flow's own estimate ran 2.6 to 4.0 ps below
   flat timing in every build.
-- Release steps left: `runs/signoff.csv` holds release 1.0's figures, so
-  the top's `record` check fails on every release 1.1 layout until it is
-  recorded from clean build 2 (`signoff run --record`, run record 017,
-  section 7); then the top's `signoff run --release`, and the release
-  commit named in the release section. The tile's `--release` run on
-  clean build 2 passed.
+- Release steps left: `signoff run --release` at both levels on the
+  commit that carries the top's figures recorded from clean build 2, and
+  the release commit named in the release section.
 - Delay chains: of the 801 balance buffers of build 1's clock stage, 667
   stand above registers on paths across the tile boundary and 65 above
   port registers alone, which the crossing and port skews need; 69 stand
