@@ -9,8 +9,8 @@ The block is delivered as one hard macro, ``nlpc_top``, of 534.6 x 267.3 um
 with the views listed in the following table. ``make handoff`` rebuilds
 every view from this repository and collects them in ``build/handoff`` with
 their SHA-256 sums. The tile's views serve the macro's own top level and flat
-timing. The figures in these notes come from the clean sign-off build of
-run record 014.
+timing. The figures in these notes come from clean build 2 of release 1.1
+(run record 017), the build from which release 1.1 was signed off.
 
 =========================================== ==================================================
 View                                        Contents
@@ -130,8 +130,8 @@ The macro has one core supply, VDD, returned on VSS. It is fed from bumps
 over its area at a 50 um pitch for each rail, landing on its M9 straps, as
 ``signoff/nlpc_top.power.toml`` lists them. Static IR drop is shared as 2.5%
 from bump to tile pin and 0.5% inside each tile. The signed-off layout
-drops 1.323% on VDD and 1.395% on VSS at the top and 0.337% and 0.329% inside
-a tile (run record 014).
+drops 1.319% on VDD and 1.388% on VSS at the top and 0.337% and 0.329% inside
+a tile (clean build 2 of release 1.1, run record 017).
 
 4.2 Workload power
 ------------------
@@ -194,34 +194,37 @@ alone.
 8. Tile timing view
 ===================
 
-The hand-off's tile views come from ``make tile-handoff-views``, one
-session a corner. Their setup and hold values are measured with the tile's
-own 5% derates and tabulated by the input transition, and each
-clock-to-output arc is given twice, for the latest and the earliest nominal
-arrival, with conditions that always hold so that a timer takes the later
-for setup and the earlier for hold. The views that the macro's own flow and
-sign-off read (``make tile-views``) lack both, because ``write_timing_model``
-sets the derates aside and builds one arc from the latest arrival.
+The hand-off's tile views come from ``make tile-handoff-views`` and the
+views that the macro's own flow and sign-off read from ``make tile-views``.
+Since release 1.1 both are written the same way, one session a corner.
+Their setup and hold values are measured with the tile's own 5% derates
+and tabulated by the input transition, and each clock-to-output arc is
+given twice, for the latest and the earliest nominal arrival, with
+conditions that always hold so that a timer takes the later for setup and
+the earlier for hold.
 
 ``make check-tile-liberty-handoff`` and ``make check-tile-liberty`` time the
 five worst func-mode paths each way between top and tile registers both
-flat and with each view (run record 014). The following table gives the
-largest difference at each corner, Liberty slack less flat slack, so a
-positive figure is optimistic.
+flat and with each view. The following table gives the largest difference
+at each corner on clean build 2 (run record 017), Liberty slack less flat
+slack, so a positive figure is optimistic. The two checks gave the same
+figures.
 
-======= ======= ============= ============= ============= =============
-Corner  Check   Hand-off,     Hand-off,     Flow's,       Flow's,
-                into tiles    out of tiles  into tiles    out of tiles
-======= ======= ============= ============= ============= =============
-SS      setup   +1.8 ps       -0.3 ps       +37.6 ps      -19.8 ps
-SS      hold    +1.0 ps       +1.4 ps       +25.0 ps      +28.6 ps
-FF      setup   +0.7 ps       +1.9 ps       +20.2 ps      -9.4 ps
-FF      hold    -0.4 ps       +0.6 ps       +13.5 ps      +15.4 ps
-======= ======= ============= ============= ============= =============
+======= ======= ============= =============
+Corner  Check   Into tiles    Out of tiles
+======= ======= ============= =============
+SS      setup   +3.9 ps       +0.8 ps
+SS      hold    -2.0 ps       +2.9 ps
+FF      setup   +2.0 ps       +2.3 ps
+FF      hold    +0.9 ps       +2.0 ps
+======= ======= ============= =============
 
 The macro's sign-off therefore reads its slack across the tile boundary
-from a view that is optimistic by up to 28.6 ps for hold, and flat timing
-is the check that binds there. It passes (run record 014).
+from a view that is optimistic by at most 2.9 ps for hold and 3.9 ps for
+setup. In release 1.0 the views that the flow and sign-off read came from
+``write_timing_model`` alone, without the derates and with one arc from
+the latest arrival, and were optimistic by up to 37.6 ps (run record 014).
+Flat timing, which binds across the boundary, passes on clean build 2.
 
 9. Not checked
 ==============

@@ -382,3 +382,26 @@ SHA-256 sums as those of release 1.0's clean build (run record 014).
 
 The top's ``signoff run --release``, which reads the recorded figures,
 is run on the commit that carries them; its result is in section 8.
+
+8. Release runs of version 1.1
+==============================
+
+From a fresh clone of commit cc25549, which carries the top's figures
+recorded in section 7, with ``build/`` linked to clean build 2's folder,
+``signoff run --release`` at both levels, each with its own output folder
+(the top on 10 cores, the tile on 5, side by side):
+
+- ``signoff run signoff/nlpc_top.toml --release``: SIGNOFF PASS nlpc_top,
+  30 passed, with ``record`` passing on all 20 of its items; not
+  applicable: frozen, antenna, rebuilt, faults. DRC took 1,914 s and the
+  mutants 998 s.
+- ``signoff run signoff/nlpc_tile.toml --release``: SIGNOFF PASS
+  nlpc_tile, 28 passed, ``record`` passing on all 18 items; not
+  applicable: frozen, macros, antenna, rebuilt, levels, faults.
+
+Both reports mark the runs as release runs with no check left out. The
+figures of both runs equal those of ``runs/signoff.csv`` at cc25549 and
+those of clean build 2 in section 6. Release 1.1 is therefore commit
+cc25549: its flow, constraints and RTL are those of 97cfe76, at which
+clean build 2 ran ``make signoff``, and the commits between change
+documents and the recorded figures alone.

@@ -10,7 +10,7 @@ slave with its clock crossing, the coefficient SRAM and its loader.
 
 ![Routed nlpc_top](doc/images/nlpc_top_routed.png)
 
-*The routed top level of clean build 1 of release 1.1 (commit eaf45bb):
+*The routed top level of release 1.1, from clean build 2 (commit 97cfe76):
 534.6 x 267.3 um, lanes 0 to 15 in two rows of eight, the SRAM at the east
 edge, M1 to M7 shown, drawn by `make top-picture` from its final database.
 The placed top of release 1.0 is in `doc/images/nlpc_top_placed.png` and
@@ -18,56 +18,51 @@ the routed tile in `doc/images/nlpc_tile_routed.png`.*
 
 ## Status
 
-**Release 1.0** is commit 24bd22d, signed off: `make signoff` from an empty
-build folder at commit 6bee54c (run record 014) built the tile and the top
-to GDS and gave SIGNOFF PASS at `nlpc_tile` and `nlpc_top` in both modes at
-every corner, `signoff run --release` passed at both levels at 0e6da64,
-and the project's own checks passed. The repository holds no release tag.
+**Release 1.1** is commit cc25549, signed off. `make signoff` from a
+fresh clone of commit 97cfe76 with `build/` linked to a new, empty cache
+folder (clean build 2, run record 017, section 6; 3 hours 23 minutes)
+built both levels to GDS and ran every check: SIGNOFF PASS at
+`nlpc_tile`, and at `nlpc_top` every check but `record` passed, which
+compared the new layout with release 1.0's recorded figures. Every own
+check of the project passed in that build. `signoff run --record` on its
+folder then gave SIGNOFF PASS at `nlpc_top` and wrote the top's figures
+to `runs/signoff.csv` (commit cc25549), and `signoff run --release` from
+a fresh clone of cc25549 on the same folder gave SIGNOFF PASS at
+`nlpc_tile` (28 passed) and `nlpc_top` (30 passed) (run record 017,
+sections 7 and 8). The commits from 97cfe76 to cc25549 change documents
+and the recorded figures alone, and the commits after cc25549 change
+documents alone.
 
-**Release 1.1** is under way and not signed off. It rebuilds the top's
-clock around a designed spine (specification, section 6.1): an H-tree of
-15 fixed cells from the `clk` pin to the 16 tile clock pins, register
-lines that hang the top's own leaves off it, leaves with registers on
-paths across the tile boundary balanced to the middle of their tile
-partners' clock windows, the chains stitched again by clock leaf, hold
-margins derived from measured movement (section 6.2), the kit's hold
-cells, and tile views written as the hand-off views are, one corner a
-session. The plan was reviewed again (plan review, section 3); run records
-016 and 017 hold the trials and builds.
+Release 1.1 rebuilds the top's clock around a designed spine
+(specification, section 6.1): an H-tree of 15 fixed cells from the `clk`
+pin to the 16 tile clock pins, register lines that hang the top's own
+leaves off it, leaves with registers on paths across the tile boundary
+balanced to the middle of their tile partners' clock windows, the chains
+stitched again by clock leaf, hold margins derived from measured movement
+(section 6.2), the kit's hold cells, and tile views written as the
+hand-off views are, one corner a session. The plan was reviewed again
+(plan review, section 3); run records 016 and 017 hold the trials and
+builds. The RTL is frozen at 4e06a93, and the testbench and its vectors
+were locked during the change.
 
-Clean build 1 is the first `make signoff` of release 1.1 from a fresh
-clone with `build/` linked to a new, empty cache folder, at commit
-eaf45bb (run record 017, section 4; 3 hours 18 minutes at 8 threads). It
-gave SIGNOFF PASS at `nlpc_tile`; at `nlpc_top` every check but `record`
-passed (29), and `record` failed because the top's cell area, wire length
-and power moved from release 1.0's recorded figures by design. Of the
-project's own checks, flat timing failed: the crossing-register skew is
-40.6 ps at SS against 30 ps. Every other own check passed: the scan shift
-of both levels, the four-state reset, the tile views against flat
-timing, the IR sum, workload power and the hand-off. `runs/signoff.csv`
-was not recorded from it, because its flat timing fails.
+**Release 1.0** is commit 24bd22d, signed off: `make signoff` from an
+empty build folder at commit 6bee54c (run record 014) built the tile and
+the top to GDS and gave SIGNOFF PASS at `nlpc_tile` and `nlpc_top` in both
+modes at every corner, `signoff run --release` passed at both levels at
+0e6da64, and the project's own checks passed. Release 1.0 stays buildable
+from its commit, with its own integration notes there. The repository
+holds no release tag.
 
-Clean build 2, at commit 97cfe76, carries the fix for that skew (run
-record 017, section 5): balance chains ahead of a leaf's own driver, and
-the ECO's group buffers in place of a chain's last stage. Its `make
-signoff` from a fresh clone with `build/` linked to a new, empty cache
-folder (run record 017, section 6; 3 hours 23 minutes) gave SIGNOFF PASS
-at `nlpc_tile`, 29 passed checks at `nlpc_top` with `record` failed on
-release 1.0's recorded figures alone, and every own check passed: flat
-timing in both modes at SS and FF with a crossing skew of 27.3 ps at SS
-and 22.5 ps at FF, the scan shift of both levels, the four-state reset,
-the tile views against flat timing, the IR sum, workload power and the
-hand-off. `runs/signoff.csv` was then recorded from clean build 2 by
-`signoff run --record` on its folder, which gave SIGNOFF PASS at
-`nlpc_top` (29 passed, run record 017, section 7); the release runs
-follow on the commit that carries those figures.
+Clean build 1 of release 1.1, at commit eaf45bb (run record 017, section
+4), missed the crossing-register skew in flat timing (40.6 ps at SS
+against 30 ps) and was not released; the cause and the fix that clean
+build 2 carries are in run record 017, section 5.
 
 The figures below are those of release 1.0 (run record 014) and of clean
 builds 1 and 2 of release 1.1 (run record 017), with the targets of
-release 1.1. The RTL is frozen at 4e06a93, and the testbench and its
-vectors are locked during the change.
+release 1.1. Clean build 2 is release 1.1.
 
-| Figure | Specification or 1.1 target | Release 1.0 | Clean build 1 (eaf45bb) | Clean build 2 (97cfe76) |
+| Figure | Specification or 1.1 target | Release 1.0 | Clean build 1 (eaf45bb) | Release 1.1: clean build 2 (97cfe76) |
 |---|---|---|---|---|
 | `clk` mean arrival at the top's registers, SS / FF | at most 450 / 280 ps | 742.4 / 449.5 ps | 414.4 / 253.6 ps | 415.6 / 254.7 ps |
 | Hold buffers at the top | at most 3,500 | 8,636 | 590 | 616 |
@@ -83,8 +78,8 @@ vectors are locked during the change.
 | Crossing-register skew, SS / FF | at most 30 ps | 27.2 / 24.8 ps | 40.6 / 23.3 ps (missed) | 27.3 / 22.5 ps |
 | IR drop at the top | at most 2.5% | 1.395% | 1.388% | 1.388% |
 | Scan shift of the top | pass, under its time-out | PASS, 69 min (Icarus) | PASS, 5 min (Verilator) | PASS, 6 min (Verilator) |
-| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS | 29 passed, `record` failed | 29 passed, `record` failed on 1.0's figures in `make signoff`; SIGNOFF PASS in the recording run |
-| Sign-off of the tile | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS | 29 passed, `record` failed | SIGNOFF PASS in the recording and release runs (`record` failed on 1.0's figures in `make signoff`) |
+| Sign-off of the tile | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, and in the release run |
 
 Clean build 2 meets every target of release 1.1 for the clock arrival,
 hold buffers, cells and power. Against release 1.0 it gives up setup at
@@ -97,33 +92,27 @@ whose kit view is typical only (derated by 10% for timing, and counted at
 4 mW, or 6.8 mW in sign-off's power); power at SS and FF, which uses the
 nominal RC extraction and the typical-corner activity.
 
-## Release 1.0
+## Hand-off
 
 `make handoff` collects in `build/handoff`, with their SHA-256 sums: GDS,
 LEF, routed netlists and SPEF of both levels; the tile's Liberty at SS and
 FF with its comparison against flat timing; the top's constraints of modes
 `func` and `shift` at SS and FF with every figure resolved, and the clock
 arrivals they rest on; the pin order; and the flat timing reports.
-`doc/integration.rst` tells how to place, clock, power and time the macro;
-its clock insertion, reference registers and power are those of clean
-build 2 of release 1.1 (run record 017), and its other figures are
-unchanged from release 1.0. Release 1.0 stays buildable from commit
-24bd22d, with its own integration notes at that commit.
+`doc/integration.rst` tells how to place, clock, power and time the macro,
+with the figures of clean build 2 of release 1.1 (run record 017), whose
+`make signoff` wrote the hand-off in its build folder.
 
 ## Open items
 
-Sign-off's pending list (`signoff/pending`) has no row, since no full
-sign-off of release 1.1 has passed from a clean checkout yet. The following
-are open or listed as weaknesses.
+Sign-off's pending list (`signoff/pending`) has no row: both levels pass
+`signoff run --release`. The following are open or listed as weaknesses.
 
 - Crossing skew: closed in clean build 2 (27.3 ps at SS, 22.5 ps at FF,
   limit 30 ps), with 2.7 ps of room at SS. Builds A, B and clean build 1
   missed it (48.6, 35.1 and 40.6 ps); the cause and the fix are in run
   record 017, section 5. The flow's own estimate ran 2.6 to 4.0 ps below
   flat timing in every build.
-- Release steps left: `signoff run --release` at both levels on the
-  commit that carries the top's figures recorded from clean build 2, and
-  the release commit named in the release section.
 - Delay chains: of the 801 balance buffers of build 1's clock stage, 667
   stand above registers on paths across the tile boundary and 65 above
   port registers alone, which the crossing and port skews need; 69 stand
@@ -192,9 +181,9 @@ side where they are independent (`scripts/signoff_build.sh`, logs in
 `build/logs`), the sign-off command at both levels and the project's own
 checks: flat timing, the tile views against flat timing, the IR sum, the
 four-state reset, the scan shift through every chain, workload power by
-corner, and the hand-off. It took 3 hours 18 minutes at 8 threads for
-clean build 1 of release 1.1 (run record 017), and about five hours for
-release 1.0 (run record 014). Stages run again only when the content of their inputs
+corner, and the hand-off. It took 3 hours 18 and 3 hours 23 minutes at 8
+threads for clean builds 1 and 2 of release 1.1 (run record 017), and
+about five hours for release 1.0 (run record 014). Stages run again only when the content of their inputs
 changes, and their stamps count paths from the checkout, so a checkout laid
 anew at another path keeps them (builds stamped before commit 33ec624
 run once more). `build/` may be a link to a cache folder. `make top-hold-report`
