@@ -126,9 +126,10 @@ after the reference register against 10.3 ps before: the balance sets
 them against the latest tile (257.4 ps at FF), the mean of all registers,
 to which the budget refers, lies 8 to 14 ps under it, and the ECO's leaf
 gates and delay cells on the capture leaves add the rest. The input
-budgets of the specification stay as they are. What would take the hold
-need down is a capture leaf balanced to the mean rather than to the tiles;
-it was not tried.
+budgets of the specification stay as they are. A capture leaf balanced to
+the mean rather than to the tiles was expected to take the hold need
+down; it was not tried before the release, and trial G (section 9) found
+that it takes off 12 ps but few cells.
 
 4. Clean build 1: commit eaf45bb
 ================================
@@ -405,3 +406,47 @@ those of clean build 2 in section 6. Release 1.1 is therefore commit
 cc25549: its flow, constraints and RTL are those of 97cfe76, at which
 clean build 2 ran ``make signoff``, and the commits between change
 documents and the recorded figures alone.
+
+9. Trial G: the framer's capture leaves against the register mean
+=================================================================
+
+Section 3 left one idea untried: to balance the leaves of the framer's
+input capture to the mean of the top's registers, to which the input
+budgets refer, rather than to the latest tile. Trial G ran it after the
+release, on a copy of clean build 2's folder at 8 threads, from the clock
+tree stage to global route (the clock stage 4.0 minutes, global route 5.6
+minutes). Its clock stage differed from release 1.1's in one rule: a leaf
+with no register on a path across the tile boundary and with at least one
+of the 259 registers that ``in_data``, ``in_valid`` or ``in_swap`` reach
+took as its target, in each balance round, the register-weighted mean of
+the top's leaves (tiles left out) at each corner. The change was not
+committed, since the trial was not kept.
+
+The mean rose over the rounds from 362.6 / 210.5 ps to 423.7 / 242.1 ps
+(SS / FF), since the other leaves climb to the latest tile, and the 34
+capture leaves followed it. Read at global route with the flow's
+constraints, one corner a session:
+
+========================================= ============== ==============
+At global route, FF                       Clean build 2  Trial G
+========================================= ============== ==============
+Mean arrival, the top's registers         243.5 ps       242.2 ps
+Mean arrival, the 268 capture registers   269.2 ps       255.7 ps
+Capture after the mean                    25.7 ps        13.5 ps
+Hold buffers behind the framer's inputs   250            233
+Hold buffers at global route, all         499            483
+Worst input hold slack after repair       +12.6 ps       +10.5 ps
+Balance buffers of the clock stage        811            808
+========================================= ============== ==============
+
+The capture leaves moved 12 ps nearer the mean, but the hold buffers
+behind the framer's inputs fell by 17 alone. Each input bit still needs
+one: the 5% derates on both clock paths (about 26 ps at FF, section 3)
+and the flow's 13 ps hold margin at global route stand against about 28
+ps of data delay from the pin to its capture register, so even a capture
+register at the mean is short of hold without a cell. The capture leaves
+also rose by 12 to 13 ps from the clock stage to global route in both
+builds, which the balance doesn't see. The trial decided that the
+framer's hold cells come from the derates and the margin against the
+short port paths, not from the balance target, and the rule was not
+kept.

@@ -270,6 +270,18 @@ after the stage named. Cells are logic cells (no taps or fill).
      - 0
      - 17,109
      - 142,899 (die)
+   * - 017
+     - ``nlpc_top``
+     - global route, trial G after the release: the framer's capture
+       leaves balanced to the register mean; framer hold buffers 233
+       against 250, not kept
+     - n/a
+     - n/a
+     - +10.5 (FF, inputs)
+     - 0
+     - n/a
+     - n/a
+     - 142,899 (die)
 
 2. Records
 ==========
@@ -319,4 +331,5 @@ after the stage named. Cells are logic cells (no taps or fill).
   their partners' windows, the scan-flop flavor swap for slew, the framer
   inputs' hold read again, clean build 1 of release 1.1 and why its
   crossing skew is missed, the fix in clean build 2, the recording of
-  ``runs/signoff.csv`` from it and the release runs of version 1.1.
+  ``runs/signoff.csv`` from it, the release runs of version 1.1, and
+  trial G on the framer's capture leaves.

@@ -124,7 +124,11 @@ Sign-off's pending list (`signoff/pending`) has no row: both levels pass
   input capture's registers now sit 29.6 ps after the register that the
   input budget refers to (10.3 ps in release 1.0), because the balance sets
   them against the latest tile while the budget counts from the mean of
-  all registers. A capture leaf balanced to the mean was not tried.
+  all registers. Trial G after the release balanced the capture leaves to
+  the mean: they came 12 ps nearer it at global route, and the framer's
+  hold buffers fell only from 250 to 233, because the derates and the
+  flow's hold margin alone exceed the pins' short data paths (run record
+  017, section 9). The rule was not kept.
 - The bound on `scan_en` and `test_mode` by the shift period in the flow's
   constraints has a written reason but no proof or testbench assertion,
   because the tester drives both pins; sign-off's constraints do not carry
@@ -201,7 +205,7 @@ that depends on anything else reads wrong bits. Nearly all of the top's run is V
 build of the model, and the shift itself takes seconds. `--break` leaves one
 flop out of a chain, and the check then fails.
 
-The test command, which CI runs (13 minutes 41 seconds beside two layout builds, 6 passed and 0 failed, on a fresh clone of 7ed13e9 with an empty HOME; later commits change documents alone):
+The test command, which CI runs (8 minutes 55 seconds, 6 passed and 0 failed, on a fresh clone of b38eba2 with an empty HOME; later commits change documents alone):
 
 ```
 make ci
