@@ -450,3 +450,71 @@ builds, which the balance doesn't see. The trial decided that the
 framer's hold cells come from the derates and the margin against the
 short port paths, not from the balance target, and the rule was not
 kept.
+
+10. Trial H: no balance chain above registers without a crossing or port path
+=============================================================================
+
+Section 1 left 69 balance buffers of trial E's tree that stand above top
+registers with neither a path across the tile boundary nor a port path,
+and their removal untried. Trial H ran it after the release, on a fresh
+copy of clean build 2's folder at 8 threads, from the clock tree stage to
+global route. Its clock stage differed from release 1.1's in one rule: a
+leaf none of whose registers is on a crossing path (the 3,440 of the
+tile views' windows) or directly reached from or reaching a top port
+through combinational cells (992 registers, scan and test pins left out)
+gets no balance chain. The change was not committed.
+
+44 of the 488 groups had neither kind of register. Read at global route
+with the flow's constraints, one corner a session:
+
+========================================= ============== ==============
+At global route                           Clean build 2  Trial H
+========================================= ============== ==============
+Balance buffers of the clock stage        811            728
+Groups after balance, SS: least, spread   399.9, 56.7 ps 322.6, 134.0 ps
+Groups after balance, FF: least, spread   227.1, 30.9 ps 183.1, 76.0 ps
+Mean register arrival, SS / FF            426.0 / 243.5  418.0 / 238.1
+Hold buffers at global route              499            490
+Worst hold after repair, FF               +12.6 ps       +13.1 ps
+Worst setup, SS, flow constraints         -391.1 ps      -369.5 ps
+Total negative setup slack, SS            -1,802.7 ps    -1,626.1 ps
+========================================= ============== ==============
+
+The worst setup at global route is on a clock gate's enable
+(``u_input_capture/u_data_gate/u_icg/ENA``) in both, as it was in trial E
+at global route, and the routed release passes setup at sign-off; trial H
+moves it by 22 ps the right way. Without their chains the
+earliest leaves, the bridge's response registers among them, run up to
+100 ps ahead of the rest at SS, and global route's hold repair still
+needed 9 buffers fewer than release 1.1's.
+
+Since global route showed no cost, trial H was routed through the ECO,
+the three crossing passes and the final stage of release 1.1's flow (8
+threads, at lower priority beside clean build 3), and read by ``make
+flat-timing`` and ``make top-hold-report``:
+
+========================================= ============== ==============
+Routed top                                Clean build 2  Trial H
+========================================= ============== ==============
+Cells                                     17,109         17,039
+of them clock tree buffers                1,759          1,670
+of them hold buffers                      616            589
+of them crossing delay buffers            167            225
+Setup, SS, final stage (flow)             +24.2 ps       +9.8 ps
+Hold, FF, final stage (flow)              +10.2 ps       +9.3 ps
+Flat setup SS / hold FF                   +23.8 / +5.3   +9.6 / +5.2
+Crossing-register skew, SS / FF           27.3 / 22.5    27.6 / 23.3
+Framer input hold buffers                 274            278
+========================================= ============== ==============
+
+Trial H's worst setup path at SS runs from the loader's coefficient
+register ``u_loader/coef_data[10]`` to lane 0's ``coef_data[10]``. The
+loader's leaf lost its chain and now clocks at 352.9 ps, about 70 ps
+before its lane partners; hold repair at the nearer lanes put a 134 ps
+hold cell (``HB4xp67``) on the shared start of the net, which every
+lane's path then carries, and the far lane's path is left 9.8 ps. The
+crossing step also needed 58 more delay cells. The 69 to 83 chains above
+leaves with neither kind of path therefore keep top-to-top paths such as
+the loader's fan-out on one clock edge with their partners: taking them
+out saves 70 cells net and costs 14 ps of setup at SS. Trial H was not
+kept, and power was not measured on it.

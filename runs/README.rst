@@ -282,6 +282,18 @@ after the stage named. Cells are logic cells (no taps or fill).
      - n/a
      - n/a
      - 142,899 (die)
+   * - 017
+     - ``nlpc_top``
+     - trial H after the release, to GDS without sign-off: no balance
+       chain above leaves with neither crossing nor port registers; 83
+       balance buffers fewer, setup lost, not kept
+     - +9.8
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0 (router)
+     - 17,039
+     - 142,899 (die)
 
 2. Records
 ==========
@@ -332,4 +344,5 @@ after the stage named. Cells are logic cells (no taps or fill).
   inputs' hold read again, clean build 1 of release 1.1 and why its
   crossing skew is missed, the fix in clean build 2, the recording of
   ``runs/signoff.csv`` from it, the release runs of version 1.1, and
-  trial G on the framer's capture leaves.
+  trials G and H on the framer's capture leaves and on the chains above
+  leaves without crossing or port registers.

@@ -116,8 +116,12 @@ Sign-off's pending list (`signoff/pending`) has no row: both levels pass
 - Delay chains: of the 801 balance buffers of build 1's clock stage, 667
   stand above registers on paths across the tile boundary and 65 above
   port registers alone, which the crossing and port skews need; 69 stand
-  above registers with neither kind of path and were not taken out (run
-  record 017, section 1).
+  above registers with neither kind of path (run record 017, section 1).
+  Trial H after the release took the chains off the 44 leaves with
+  neither and was routed: 70 cells fewer, but setup at SS fell from
+  +24.2 to +9.8 ps, because the loader's leaf then ran 70 ps ahead of its
+  lane partners and hold repair padded the shared start of its nets (run
+  record 017, section 10). The chains stay.
 - The framer's inputs still take most of the hold cells (274 of 616 in
   clean build 2). Their hold need was read again (run record 017, section 3):
   the shorter insertion took 19 ps off the derates' share at FF, but the
