@@ -490,7 +490,8 @@ needed 9 buffers fewer than release 1.1's.
 
 Since global route showed no cost, trial H was routed through the ECO,
 the three crossing passes and the final stage of release 1.1's flow (8
-threads, at lower priority beside clean build 3), and read by ``make
+threads, at lower priority beside the first attempt at clean build 3,
+section 11), and read by ``make
 flat-timing`` and ``make top-hold-report``:
 
 ========================================= ============== ==============
@@ -518,3 +519,78 @@ leaves with neither kind of path therefore keep top-to-top paths such as
 the loader's fan-out on one clock edge with their partners: taking them
 out saves 70 cells net and costs 14 ps of setup at SS. Trial H was not
 kept, and power was not measured on it.
+
+11. Clean build 3: the release commit from an empty folder
+==========================================================
+
+Clean build 2 ran ``make signoff`` at commit 97cfe76, before the top's
+figures of release 1.1 were recorded, so that its top failed ``record``
+against release 1.0's figures by design, and the SIGNOFF PASS of the top
+came from the recording and release runs (sections 7 and 8). Clean build
+3 runs ``make signoff`` at the release commit cc25549 itself, to show
+that a new user's build gives SIGNOFF PASS at both levels in one run.
+It has not ended in any session so far, and release 1.1 still rests on
+clean build 2 and sections 7 and 8.
+
+First attempt. A fresh clone of commit cc25549, with ``build/`` linked
+to a new, empty cache folder, ran ``make signoff`` from 05:58 on 27 December,
+beside trial H's routing. The tile's sign-off,
+its scan shift and the four-state check passed; the top's flow had reached its first crossing pass when the
+machine was stopped, which ended the run and left no result of the top.
+
+Second attempt, on a new machine whose cache folders had not been kept:
+a fresh clone of commit cc25549, with ``build/`` linked to a new, empty
+cache folder, ran ``make signoff`` from 08:21 (8 threads for each stage;
+CI ran beside it for its first 20 minutes). What it gave while the
+session lasted:
+
+::
+
+    signoff_build: scan_tile ended at 09:28:51 with status 0 after 1 min
+    signoff_build: four_state ended at 09:29:56 with status 0 after 2 min
+    signoff_build: signoff_tile ended at 09:50:19 with status 0 after 23 min
+    SIGNOFF PASS nlpc_tile: 28 passed; not applicable: frozen, macros,
+      antenna, rebuilt, levels, faults
+
+The tile's sign-off in ``make signoff`` now passes ``record`` as well,
+since the tile's layout is release 1.0's and its recorded rows stand.
+The top's flow gave, stage by stage, the same figures as clean build 2
+(section 6):
+
+======================================== ===================== =====================
+Top's flow                               Clean build 2         Clean build 3
+======================================== ===================== =====================
+Balance buffers of the clock stage       811                   811
+Delay buffers of the first crossing pass 161                   161
+Crossing distance after the final swaps  24.7 ps               24.7 ps
+Final stage, setup SS / hold (flow)      +24.2 / +10.2 ps      +24.2 / +10.2 ps
+======================================== ===================== =====================
+
+After the third crossing pass the flow's own mean of the port registers
+read 415.6 ps at SS and 254.7 ps at FF. The stages took longer than in clean build 2 on
+this machine: the top's
+flow ran from 09:27 (global route at 10:07, detailed route to 10:29, the
+two ECO passes to 11:48, the three crossing passes to 13:32, the final
+stage and GDS to 13:43; the third crossing pass added no buffer). The
+top's sign-off, its scan shift and flat timing started at 13:43, and the
+top's scan shift passed through every chain:
+
+::
+
+    signoff_build: scan_top ended at 13:54:53 with status 0 after 11 min
+    SCAN PASS
+
+Flat timing's two functional corners had ended, with clean build 2's
+figures (section 6):
+
+::
+
+    FLAT func  slow setup_ps=23.8 hold_ps=25.8 cross_skew_ps=27.3 result=PASS
+    FLAT func  fast setup_ps=270.5 hold_ps=5.3 cross_skew_ps=22.5 result=PASS
+
+When the session's time for landing came, at about six hours, the top's
+sign-off and flat timing's shift-mode corners were still running, so the
+top's sign-off, the shift mode's flat timing, power by corner and the
+hand-off of clean build 3 are not known.
+A stop of the session ends the run, so clean build 3 stays open, and
+no figure of it is used elsewhere in the project's documents.

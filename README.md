@@ -53,6 +53,15 @@ modes at every corner, `signoff run --release` passed at both levels at
 from its commit, with its own integration notes there. The repository
 holds no release tag.
 
+Clean build 3, `make signoff` at the release commit cc25549 itself from a
+fresh clone and an empty folder, has not ended: its first attempt was
+stopped with the machine, and its second had passed the tile's sign-off
+(SIGNOFF PASS, 28 passed, `record` included), scan shift and four-state
+check and the top's scan shift, and its top's flow had given clean build 2's figures wherever they
+were compared, up to GDS, when the session's time for landing came and the
+top's sign-off was still running (run record 017, section 11). Release 1.1
+rests on clean build 2 and its recording and release runs.
+
 Clean build 1 of release 1.1, at commit eaf45bb (run record 017, section
 4), missed the crossing-register skew in flat timing (40.6 ps at SS
 against 30 ps) and was not released; the cause and the fix that clean
@@ -108,6 +117,9 @@ with the figures of clean build 2 of release 1.1 (run record 017), whose
 Sign-off's pending list (`signoff/pending`) has no row: both levels pass
 `signoff run --release`. The following are open or listed as weaknesses.
 
+- Clean build 3 (`make signoff` at cc25549 from an empty folder, so that
+  the top's `record` compares against release 1.1's own figures) has not
+  ended in any session (run record 017, section 11).
 - Crossing skew: closed in clean build 2 (27.3 ps at SS, 22.5 ps at FF,
   limit 30 ps), with 2.7 ps of room at SS. Builds A, B and clean build 1
   missed it (48.6, 35.1 and 40.6 ps); the cause and the fix are in run
@@ -209,7 +221,7 @@ that depends on anything else reads wrong bits. Nearly all of the top's run is V
 build of the model, and the shift itself takes seconds. `--break` leaves one
 flop out of a chain, and the check then fails.
 
-The test command, which CI runs (8 minutes 55 seconds, 6 passed and 0 failed, on a fresh clone of b38eba2 with an empty HOME; later commits change documents alone):
+The test command, which CI runs (6 passed and 0 failed on a fresh clone of b6bef84 with an empty HOME, in 19 minutes 46 seconds on a new machine beside an 8-thread `make signoff`; 8 minutes 55 seconds alone at b38eba2; later commits change documents alone):
 
 ```
 make ci
