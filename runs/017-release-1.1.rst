@@ -580,17 +580,20 @@ top's scan shift passed through every chain:
     signoff_build: scan_top ended at 13:54:53 with status 0 after 11 min
     SCAN PASS
 
-Flat timing's two functional corners had ended, with clean build 2's
-figures (section 6):
+Flat timing passed in both modes, with clean build 2's figures
+(section 6):
 
 ::
 
     FLAT func  slow setup_ps=23.8 hold_ps=25.8 cross_skew_ps=27.3 result=PASS
     FLAT func  fast setup_ps=270.5 hold_ps=5.3 cross_skew_ps=22.5 result=PASS
+    FLAT shift slow setup_ps=740.0 hold_ps=25.8 cross_skew_ps=27.3 result=PASS
+    FLAT shift fast setup_ps=873.2 hold_ps=5.3 cross_skew_ps=22.5 result=PASS
+    signoff_build: flat_timing ended at 14:10:07 with status 0 after 26 min
 
 When the session's time for landing came, at about six hours, the top's
-sign-off and flat timing's shift-mode corners were still running, so the
-top's sign-off, the shift mode's flat timing, power by corner and the
-hand-off of clean build 3 are not known.
+sign-off was still running (its IR check had passed), so the top's
+sign-off, power by corner and the hand-off of clean build 3 are not
+known.
 A stop of the session ends the run, so clean build 3 stays open, and
 no figure of it is used elsewhere in the project's documents.

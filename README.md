@@ -57,7 +57,7 @@ Clean build 3, `make signoff` at the release commit cc25549 itself from a
 fresh clone and an empty folder, has not ended: its first attempt was
 stopped with the machine, and its second had passed the tile's sign-off
 (SIGNOFF PASS, 28 passed, `record` included), scan shift and four-state
-check and the top's scan shift, and its top's flow had given clean build 2's figures wherever they
+check, the top's scan shift and flat timing, and its top's flow had given clean build 2's figures wherever they
 were compared, up to GDS, when the session's time for landing came and the
 top's sign-off was still running (run record 017, section 11). Release 1.1
 rests on clean build 2 and its recording and release runs.
