@@ -529,8 +529,8 @@ against release 1.0's figures by design, and the SIGNOFF PASS of the top
 came from the recording and release runs (sections 7 and 8). Clean build
 3 runs ``make signoff`` at the release commit cc25549 itself, to show
 that a new user's build gives SIGNOFF PASS at both levels in one run.
-It has not ended in any session so far, and release 1.1 still rests on
-clean build 2 and sections 7 and 8.
+It ran over two sessions (below), and release 1.1 rests on clean
+build 2 and sections 7 and 8.
 
 First attempt. A fresh clone of commit cc25549, with ``build/`` linked
 to a new, empty cache folder, ran ``make signoff`` from 05:58 on 27 December,
@@ -592,8 +592,88 @@ Flat timing passed in both modes, with clean build 2's figures
     signoff_build: flat_timing ended at 14:10:07 with status 0 after 26 min
 
 When the session's time for landing came, at about six hours, the top's
-sign-off was still running (its IR check had passed), so the top's
-sign-off, power by corner and the hand-off of clean build 3 are not
-known.
-A stop of the session ends the run, so clean build 3 stays open, and
-no figure of it is used elsewhere in the project's documents.
+sign-off was still running (its IR check had passed). The session's
+stop ended the run there, with the tile's and the top's results kept in
+the cache folder.
+
+Continued in the next session. ``make signoff`` was run again in the same
+clone at cc25549 and the same folder from 14:30 on 27 December. The
+stages' stamps, which compare the content of each stage's inputs, kept
+all seven of the tile's stages and all twelve of the top's (synthesis to
+the final stage, ``inputs unchanged, kept``), and the build script then
+started all of its parts again. With the top already built, the tile's
+sign-off, the tile's scan shift, the four-state check, the top's
+sign-off, the top's scan shift and flat timing started within a minute
+of each other, and the kernel's out-of-memory killer stopped the top's
+sign-off after 11 minutes, while the top's scan shift was compiling its
+netlist (section 12):
+
+::
+
+    signoff_build: signoff_top ended at 14:51:36 with status 137 after 11 min
+    signoff_build: scan_top ended at 14:55:50 with status 0 after 16 min
+    signoff_build: signoff_tile ended at 15:03:41 with status 0 after 24 min
+    signoff_build: flat_timing ended at 15:04:03 with status 0 after 24 min
+    signoff_build: FAIL
+
+Every other part passed: the tile's sign-off (SIGNOFF PASS, 28 passed,
+``record`` included), the scan shift of both levels, the four-state
+check, flat timing in both modes with the figures above, the tile's
+Liberty against flat timing for the flow's and the hand-off's views, and
+the hand-off. ``check-ir-sum`` and ``check-power-corners`` failed only
+because the top's sign-off report was missing. The top's sign-off was
+then run alone, by the script's own command (``signoff run
+signoff/nlpc_top.toml --out build/signoff/nlpc_top``) in the same
+folder, from 15:12 to 15:53, and the IR sum and power by corner after
+it, by the script's make targets:
+
+::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS nlpc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    ir_sum: VDD top 1.319% + tile 0.337% = 1.656% (at most 3.0%) ok
+    ir_sum: VSS top 1.388% + tile 0.329% = 1.717% (at most 3.0%) ok
+    ir_sum: PASS
+    TT top cells    19.366 mW, sign-off   19.366 mW (-0.00%)
+    TT block       228.398 mW with the SRAM view's 2.822 mW, sign-off  228.400 mW (-0.00%)
+
+The top's ``record`` compared this layout with release 1.1's recorded
+figures (section 7) and passed; its figures equal clean build 2's
+(setup +24.2 ps, hold +10.2 ps, power 228.4 mW, 24,457 timed endpoints,
+9,471 synthesized cells). Power at TT gives 19.37 mW for the top's own
+cells, of which 7.24 mW clock, as in clean build 2.
+
+So clean build 3, at the release commit from an empty folder, gave
+SIGNOFF PASS at both levels with ``record`` included, and every own
+check of the project passed; wherever its figures were compared, they
+equal clean build 2's. It did not do so in one uninterrupted ``make
+signoff``: it ran over two sessions, and the top's sign-off, the IR sum
+and the power by corner were run by hand after the out-of-memory stop.
+A clean build from an empty folder needs about six hours on this
+machine (the tile's flow 65 minutes, the top's flow 256 minutes, the
+top's sign-off about 40 minutes), more than a session leaves before its
+landing time once a session's first work is done.
+
+12. The sign-off build on a built folder
+========================================
+
+Section 11 shows that ``scripts/signoff_build.sh`` overloads memory when
+the top's flow is already built. From an empty folder the tile's
+sign-off, scan shift and four-state check end within 25 minutes, long
+before the top's flow does, and the top's sign-off, scan shift and flat
+timing then run side by side, as they did in clean builds 2 and 3
+without running out of memory. With the top already built, all six
+parts started together, and the machine's 47 GB were not enough. The
+memory in use, read every 20 seconds while the top's sign-off ran alone
+beside the tile's Liberty checks, reached 26 GB.
+
+Change (``scripts/signoff_build.sh``): the top's sign-off, scan shift and
+flat timing now start only once the tile's sign-off, four-state check
+and scan shift have ended. From an empty folder this delays nothing,
+since the top's flow takes hours; on a built folder it adds the tile's
+sign-off time (about 24 minutes) to the build. A run of the script with
+the flow's commands replaced by short stand-ins (a temporary folder,
+the tile's sign-off taking 6 s and the others 1 to 3 s) showed the new
+order: the top's three parts started after the tile's sign-off, the
+four-state check and the tile's scan shift had ended, and the old
+script started them while all three were still running.

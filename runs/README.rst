@@ -345,5 +345,6 @@ after the stage named. Cells are logic cells (no taps or fill).
   crossing skew is missed, the fix in clean build 2, the recording of
   ``runs/signoff.csv`` from it, the release runs of version 1.1, and
   trials G and H on the framer's capture leaves and on the chains above
-  leaves without crossing or port registers, and clean build 3 at the
-  release commit, which has not ended.
+  leaves without crossing or port registers, clean build 3 at the
+  release commit, which passed at both levels over two sessions, and the
+  sign-off build's order of parts on a built folder.

@@ -10,7 +10,9 @@
 #
 #   tile sign-off        signoff run signoff/nlpc_tile.toml
 #   top                  make top-final top-bumps, the bump points compared
-#                        with the committed ones, then side by side:
+#                        with the committed ones, then, once the tile's
+#                        sign-off, four-state check and scan shift ended,
+#                        side by side:
 #     top sign-off       signoff run signoff/nlpc_top.toml
 #     top scan shift     scripts/scan_shift.sh top
 #     flat timing        make flat-timing, make check-tile-liberty,
@@ -48,9 +50,24 @@ run() {
   return $rc
 }
 
+# wait_for NAME...: waits until each named part has ended
+wait_for() {
+  local name
+  for name in "$@"; do
+    while [ ! -f "$logs/$name.status" ]; do sleep 20; done
+  done
+}
+
 top_branch() {
   run top_flow $make top-final top-bumps || return 1
   run top_bumps_committed git diff --exit-code signoff/nlpc_top.power.toml || return 1
+  # The top's sign-off, scan shift and flat timing take much memory
+  # together. In a build from an empty folder the tile's parts have long
+  # ended when the top's flow does, but where the top is already built
+  # they would all start at once, and the out-of-memory killer stopped the
+  # top's sign-off (run record 017, section 12). So the top's parts wait
+  # for the tile's.
+  wait_for signoff_tile four_state scan_tile
   run signoff_top signoff run signoff/nlpc_top.toml --out build/signoff/nlpc_top &
   local p1=$!
   run scan_top scripts/scan_shift.sh top build/verif/scan &

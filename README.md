@@ -31,7 +31,8 @@ a fresh clone of cc25549 on the same folder gave SIGNOFF PASS at
 `nlpc_tile` (28 passed) and `nlpc_top` (30 passed) (run record 017,
 sections 7 and 8). The commits from 97cfe76 to cc25549 change documents
 and the recorded figures alone, and the commits after cc25549 change
-documents alone.
+documents alone, but for the order in which `scripts/signoff_build.sh`
+starts its parts (run record 017, section 12).
 
 Release 1.1 rebuilds the top's clock around a designed spine
 (specification, section 6.1): an H-tree of 15 fixed cells from the `clk`
@@ -54,13 +55,17 @@ from its commit, with its own integration notes there. The repository
 holds no release tag.
 
 Clean build 3, `make signoff` at the release commit cc25549 itself from a
-fresh clone and an empty folder, has not ended: its first attempt was
-stopped with the machine, and its second had passed the tile's sign-off
-(SIGNOFF PASS, 28 passed, `record` included), scan shift and four-state
-check, the top's scan shift and flat timing, and its top's flow had given clean build 2's figures wherever they
-were compared, up to GDS, when the session's time for landing came and the
-top's sign-off was still running (run record 017, section 11). Release 1.1
-rests on clean build 2 and its recording and release runs.
+fresh clone and an empty folder, gave SIGNOFF PASS at `nlpc_tile` (28
+passed) and `nlpc_top` (30 passed), `record` included at both levels, and
+every own check passed, with clean build 2's figures wherever they were
+compared (run record 017, section 11). It did not do so in one
+uninterrupted run: it took two sessions, since a clean build needs about
+six hours on this machine, and when `make signoff` was run again on the
+built folder the out-of-memory killer stopped the top's sign-off, which
+was then run alone by the script's command, with the IR sum and power
+after it. `scripts/signoff_build.sh` now starts the top's sign-off, scan
+shift and flat timing only after the tile's parts have ended (run record
+017, section 12).
 
 Clean build 1 of release 1.1, at commit eaf45bb (run record 017, section
 4), missed the crossing-register skew in flat timing (40.6 ps at SS
@@ -117,9 +122,12 @@ with the figures of clean build 2 of release 1.1 (run record 017), whose
 Sign-off's pending list (`signoff/pending`) has no row: both levels pass
 `signoff run --release`. The following are open or listed as weaknesses.
 
-- Clean build 3 (`make signoff` at cc25549 from an empty folder, so that
-  the top's `record` compares against release 1.1's own figures) has not
-  ended in any session (run record 017, section 11).
+- Clean build 3 (`make signoff` at cc25549 from an empty folder) passed
+  at both levels, but over two sessions and with the top's sign-off, IR
+  sum and power run by hand after an out-of-memory stop on the built
+  folder (run record 017, sections 11 and 12); no uninterrupted `make
+  signoff` at the release commit has given `signoff_build: PASS` with
+  `record` passing at the top.
 - Crossing skew: closed in clean build 2 (27.3 ps at SS, 22.5 ps at FF,
   limit 30 ps), with 2.7 ps of room at SS. Builds A, B and clean build 1
   missed it (48.6, 35.1 and 40.6 ps); the cause and the fix are in run
