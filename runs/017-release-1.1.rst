@@ -677,3 +677,35 @@ the tile's sign-off taking 6 s and the others 1 to 3 s) showed the new
 order: the top's three parts started after the tile's sign-off, the
 four-state check and the tile's scan shift had ended, and the old
 script started them while all three were still running.
+
+The changed script was then run for real: the clone of clean build 3,
+checked out at commit 8a5fca9 (release 1.1's commit with this change and
+documents), ran ``make signoff`` again on clean build 3's folder from
+15:58 to 17:18 (1 hour 20 minutes, 8 threads for each stage; CI ran
+beside it for its first 12 minutes). Every stage of both flows was kept
+by its stamps; the tile's sign-off ran alone with the four-state check
+and the tile's scan shift from 16:07 to 16:20, and the top's three parts
+started at 16:20:52. The memory in use, read every 20 seconds, reached
+35.8 GB, at 16:27 while the top's sign-off, scan shift and flat timing
+all ran. Every part passed, in one run:
+
+::
+
+    signoff_build: scan_top ended at 16:27:52 with status 0 after 7 min
+    signoff_build: flat_timing ended at 16:36:17 with status 0 after 15 min
+    signoff_build: signoff_top ended at 16:56:18 with status 0 after 35 min
+      signoff_tile: SIGNOFF PASS nlpc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+      signoff_top: SIGNOFF PASS nlpc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+      FLAT func  slow setup_ps=23.8 hold_ps=25.8 cross_skew_ps=27.3 result=PASS
+      FLAT func  fast setup_ps=270.5 hold_ps=5.3 cross_skew_ps=22.5 result=PASS
+      ir_sum: PASS
+      POWER nlpc_top TT total_mw=19.365546 clock_mw=7.235658
+    signoff_build: PASS
+
+The FLAT lines are cut to the figures that the README's table shows. The
+figures are those of section 11 and of clean build 2. This run did not
+build from an empty folder: it shows that ``make signoff`` passes as a
+whole at release 1.1's design and flow, and that the script now runs to
+its end on a built folder. No ``make signoff`` from an empty folder at
+the release commit has yet run to ``signoff_build: PASS`` in one
+session.

@@ -64,8 +64,11 @@ six hours on this machine, and when `make signoff` was run again on the
 built folder the out-of-memory killer stopped the top's sign-off, which
 was then run alone by the script's command, with the IR sum and power
 after it. `scripts/signoff_build.sh` now starts the top's sign-off, scan
-shift and flat timing only after the tile's parts have ended (run record
-017, section 12).
+shift and flat timing only after the tile's parts have ended, and `make
+signoff` at commit 8a5fca9 (the release commit with that change and
+documents) on clean build 3's built folder then gave `signoff_build:
+PASS` in one run of 1 hour 20 minutes, with SIGNOFF PASS at both levels
+and the same figures (run record 017, section 12).
 
 Clean build 1 of release 1.1, at commit eaf45bb (run record 017, section
 4), missed the crossing-register skew in flat timing (40.6 ps at SS
@@ -125,9 +128,11 @@ Sign-off's pending list (`signoff/pending`) has no row: both levels pass
 - Clean build 3 (`make signoff` at cc25549 from an empty folder) passed
   at both levels, but over two sessions and with the top's sign-off, IR
   sum and power run by hand after an out-of-memory stop on the built
-  folder (run record 017, sections 11 and 12); no uninterrupted `make
-  signoff` at the release commit has given `signoff_build: PASS` with
-  `record` passing at the top.
+  folder (run record 017, sections 11 and 12). `make signoff` at
+  8a5fca9 on that built folder then passed in one run, but no `make
+  signoff` from an empty folder at the release commit has yet run to
+  `signoff_build: PASS` in one session: it needs about six hours on this
+  machine.
 - Crossing skew: closed in clean build 2 (27.3 ps at SS, 22.5 ps at FF,
   limit 30 ps), with 2.7 ps of room at SS. Builds A, B and clean build 1
   missed it (48.6, 35.1 and 40.6 ps); the cause and the fix are in run
@@ -229,7 +234,7 @@ that depends on anything else reads wrong bits. Nearly all of the top's run is V
 build of the model, and the shift itself takes seconds. `--break` leaves one
 flop out of a chain, and the check then fails.
 
-The test command, which CI runs (6 passed and 0 failed on a fresh clone of b6bef84 with an empty HOME, in 19 minutes 46 seconds on a new machine beside an 8-thread `make signoff`; 8 minutes 55 seconds alone at b38eba2; later commits change documents alone):
+The test command, which CI runs (6 passed and 0 failed on a fresh clone of 8a5fca9 with an empty HOME, in 12 minutes 28 seconds beside the tile's sign-off of a `make signoff`; 8 minutes 55 seconds alone at b38eba2; later commits change documents alone):
 
 ```
 make ci
