@@ -709,3 +709,17 @@ whole at release 1.1's design and flow, and that the script now runs to
 its end on a built folder. No ``make signoff`` from an empty folder at
 the release commit has yet run to ``signoff_build: PASS`` in one
 session.
+
+Where a clean build's time goes, from the stage times of clean build 3's
+top (``build/nlpc_top/stamps/times.txt``, minutes): placement 21.2,
+clock tree 5.0, global route 11.8, detailed route 22.9, the two ECO
+passes 43.9 and 34.7, the three crossing passes 34.7, 36.9 and 31.6, the
+final stage 11.3. Each of the five passes routes again with the detailed
+router, which took 18 to 23 minutes in every pass whatever the number of
+nets changed (263, 152, 403, 23 and 4): the third crossing pass added no
+buffer, changed 4 nets in its hold step, and still spent 18 minutes 19
+seconds in the router, whose repair iterations cover the whole die.
+That is about 108 of the top flow's 256 minutes. Bounding the router's
+work to the changed nets' region would shorten a clean build, but it
+changes the routing, so it needs a full build to judge, and none was
+started in this session.

@@ -132,7 +132,9 @@ Sign-off's pending list (`signoff/pending`) has no row: both levels pass
   8a5fca9 on that built folder then passed in one run, but no `make
   signoff` from an empty folder at the release commit has yet run to
   `signoff_build: PASS` in one session: it needs about six hours on this
-  machine.
+  machine, of which about 108 minutes are the detailed router's full-die
+  repair in each of the top's five ECO and crossing passes, however few
+  nets a pass changes (run record 017, section 12).
 - Crossing skew: closed in clean build 2 (27.3 ps at SS, 22.5 ps at FF,
   limit 30 ps), with 2.7 ps of room at SS. Builds A, B and clean build 1
   missed it (48.6, 35.1 and 40.6 ps); the cause and the fix are in run
