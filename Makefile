@@ -240,7 +240,7 @@ doc-images: tile-picture top-report top-picture
 # Own checks and the full sign-off build
 # =============================================================================
 
-.PHONY: check-four-state check-scan check-ir-sum check-power-corners signoff
+.PHONY: check-four-state check-scan check-scan-x check-ir-sum check-power-corners signoff
 check-ir-sum:
 	python3 scripts/ir_sum.py --top build/signoff/nlpc_top/report.json --tile build/signoff/nlpc_tile/report.json
 
@@ -254,8 +254,11 @@ check-power-corners:
 check-four-state: tile-synth top-synth
 	scripts/four_state.sh
 
-check-scan: tile-cts top-cts
+check-scan: tile-cts top-cts check-scan-x
 	scripts/scan_shift.sh
+
+check-scan-x: tile-cts top-cts
+	scripts/scan_shift.sh --four-state
 
 # Every level from a clean checkout to GDS, the sign-off command at each,
 # then the project's own checks and the hand-off views. The bump points are

@@ -348,3 +348,7 @@ after the stage named. Cells are logic cells (no taps or fill).
   leaves without crossing or port registers, clean build 3 at the
   release commit, which passed at both levels over two sessions, and the
   sign-off build's order of parts on a built folder.
+* ``018-scan-x-and-clean-build-4.rst``: the four-state scan shift of the
+  tile's chain and the top's own chains, the tile views read against the
+  corrected flow notes, the wires that an incremental route changes, and
+  clean build 4.

@@ -3,24 +3,33 @@
 # scan_shift.sh        Scan shift simulation through every chain
 # ============================================================================
 #
-# usage: scripts/scan_shift.sh [--break] [tile|top|both] [OUT]
+# usage: scripts/scan_shift.sh [--four-state] [--break|--x-leak] [tile|top|both] [OUT]
 #
 # Each level's newest scan database (TILE_ODB and TOP_ODB override it) is
 # written out as Verilog, built with Verilator and shifted. The top links
 # the tile's netlist under it. --break leaves one flop out of chain 0 of the
 # tile, or chain 16 of the top, in a copy of the netlist, so that the check
-# can be seen to fail. SCAN_SEED (1 by default) seeds the random bits and
-# the random start state.
+# can be seen to fail. --x-leak puts that flop's scan enable on the level's
+# rst_n instead. SCAN_SEED (1 by default) seeds the random bits and the
+# random start state. --four-state shifts in Icarus instead, with unknown
+# inputs and flops.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-break_chain=0
-if [ "${1:-}" = "--break" ]; then
-  break_chain=1
+four_state=0
+bad_input=none
+while [ $# -gt 0 ]; do
+  case $1 in
+    --four-state) four_state=1 ;;
+    --break)      bad_input=break ;;
+    --x-leak)     bad_input=leak ;;
+    *)            break ;;
+  esac
   shift
-fi
+done
 levels=${1:-both}
 out=${2:-$root/build/verif/scan}
+[ $four_state = 1 ] && out=${2:-$root/build/verif/scan_x}
 mkdir -p "$out"
 cd "$root"
 
@@ -35,7 +44,7 @@ case $levels in
   both) run_tile=1; levels="tile top" ;;
   *)    fail "unknown level $levels" ;;
 esac
-[ $break_chain = 1 ] && [[ $levels == *top* ]] && run_tile=0
+[ $bad_input != none ] && [[ $levels == *top* ]] && run_tile=0
 
 newest_odb() {
   local base=build/$1/results/asap7/$1/base
@@ -74,17 +83,21 @@ if [[ $levels == *top* ]]; then
   top_odb=${TOP_ODB:-$(newest_odb nlpc_top)}
   write_netlist "$top_odb" "$out/nlpc_top.v"
   python3 tests/scan/scan_chains.py "$out/nlpc_top.v" nlpc_top 19 "$out/nlpc_top.hex" --tile "$out/nlpc_tile.hex" \
-    || fail "top chain trace"
+    --tiles "$out/nlpc_top.tiles.hex" || fail "top chain trace"
   [ "$(grep -c '^ *nlpc_tile ' "$out/nlpc_top.v")" = 16 ] || fail "the top netlist does not hold 16 tiles"
 fi
 
-if [ $break_chain = 1 ]; then
+case $bad_input in
+  break) top_change=(--skip 16);       tile_change=(--skip 0) ;;
+  leak)  top_change=(--leak 16 rst_n); tile_change=(--leak 0 rst_n) ;;
+esac
+if [ $bad_input != none ]; then
   if [[ $levels == *top* ]]; then
     python3 tests/scan/scan_chains.py "$out/nlpc_top.v" nlpc_top 19 "$out/broken.hex" --tile "$out/nlpc_tile.hex" \
-      --skip 16 "$out/nlpc_top_broken.v" >/dev/null || fail "breaking chain 16"
+      "${top_change[@]}" "$out/nlpc_top_broken.v" | grep -v ' stages, ' || fail "breaking chain 16"
   else
     python3 tests/scan/scan_chains.py "$out/nlpc_tile.v" nlpc_tile 1 "$out/broken.hex" \
-      --skip 0 "$out/nlpc_tile_broken.v" >/dev/null || fail "breaking the tile chain"
+      "${tile_change[@]}" "$out/nlpc_tile_broken.v" | grep -v ' stages, ' || fail "breaking the tile chain"
     tile_netlist=$out/nlpc_tile_broken.v
   fi
 fi
@@ -145,10 +158,81 @@ run_level() {
   grep -q '^SCAN PASS$' "$out/$level.sim.log" || fail "$level gave no verdict"
 }
 
-[ $run_tile = 1 ] && run_level tile ""
-if [[ $levels == *top* ]]; then
-  top_netlist=$out/nlpc_top.v
-  [ $break_chain = 1 ] && top_netlist=$out/nlpc_top_broken.v
-  run_level top "$top_netlist"
+top_netlist=$out/nlpc_top.v
+[ $bad_input != none ] && top_netlist=$out/nlpc_top_broken.v
+
+if [ $four_state = 0 ]; then
+  [ $run_tile = 1 ] && run_level tile ""
+  [[ $levels == *top* ]] && run_level top "$top_netlist"
+  echo "SCAN PASS"
+  exit 0
 fi
-echo "SCAN PASS"
+
+# ----------------------------------------------------------------------------
+# Four-state shift
+# ----------------------------------------------------------------------------
+
+# The top's run replaces each tile by a stub with the tile's ports and
+# unknown outputs, because Icarus took about an hour with the tiles inside.
+# Chains through a tile are then left to the Verilator run, and only the
+# top's own chains are checked. Each stub still fails the run where the top
+# gives its tile an unknown clock or scan input, which the tile's own run
+# holds known.
+stub_tile() {
+  local stub=$out/nlpc_tile_stub.v
+  awk -v unknown="'x" 'BEGIN { print "`timescale 1ns/1ps" }
+       /^module nlpc_tile *\(/ { inside = 1 }
+       inside && /^ *$/ { exit }
+       inside { print }
+       inside && /^ *output/ { name = $NF; sub(/;$/, "", name); outputs[++count] = name }
+       END {
+         for (number = 1; number <= count; number++)
+           print " assign " outputs[number] " = " unknown ";"
+       }' "$out/nlpc_tile.v" >"$stub"
+  grep -q 'assign scan_out = ' "$stub" || fail "no scan_out in the tile stub"
+  cat >>"$stub" <<'EOF'
+
+ // Scan inputs at each clock edge. Each port is tested alone, because in
+ // Icarus an unknown test of their concatenation fired on known ports.
+ reg reported = 1'b0;
+ always @(posedge clk)
+   if (!reported && ($isunknown(clk) || $isunknown(scan_en) || $isunknown(test_mode) || $isunknown(scan_in))) begin
+     reported = 1'b1;
+     nlpc_scan_x_tb.unknown_tile_inputs = nlpc_scan_x_tb.unknown_tile_inputs + 1;
+     $display("SCAN %m: clk %b, scan_en %b, test_mode %b, scan_in %b at %0d ns",
+              clk, scan_en, test_mode, scan_in, $time);
+   end
+endmodule
+EOF
+}
+
+run_level_x() {
+  local level=$1 top_netlist=$2
+  local sources=("$out/cells.v")
+  local defines=()
+  local chains=(+chains="$out/nlpc_$level.hex")
+  if [ "$level" = top ]; then
+    stub_tile
+    sources+=("$out/nlpc_tile_stub.v" "$out/fakeram_256x128.v" "$top_netlist")
+    defines=(-DSCAN_TOP)
+    chains+=(+tiles="$out/nlpc_top.tiles.hex")
+  else
+    sources+=("$tile_netlist")
+  fi
+
+  timeout 900 iverilog -g2012 "${defines[@]}" -o "$out/$level.x.sim" -s nlpc_scan_x_tb \
+    "${sources[@]}" tests/scan/nlpc_scan_x_tb.sv >"$out/$level.x.build.log" 2>&1
+  local status=$?
+  [ $status = 0 ] || { tail -20 "$out/$level.x.build.log"; fail "$level four-state build ended with status $status"; }
+
+  timeout 900 vvp -n "$out/$level.x.sim" "${chains[@]}" >"$out/$level.x.sim.log" 2>&1
+  status=$?
+  grep '^SCAN' "$out/$level.x.sim.log" | tail -60
+  [ $status = 0 ] || fail "$level four-state simulation ended with status $status"
+  grep -q '^SCAN FAIL' "$out/$level.x.sim.log" && fail "$level four-state, see $out/$level.x.sim.log"
+  grep -q '^SCAN X PASS$' "$out/$level.x.sim.log" || fail "$level four-state gave no verdict"
+}
+
+[ $run_tile = 1 ] && run_level_x tile ""
+[[ $levels == *top* ]] && run_level_x top "$top_netlist"
+echo "SCAN X PASS"

@@ -11,15 +11,15 @@
 #   tile sign-off        signoff run signoff/nlpc_tile.toml
 #   top                  make top-final top-bumps, the bump points compared
 #                        with the committed ones, then, once the tile's
-#                        sign-off, four-state check and scan shift ended,
+#                        sign-off, four-state check and scan shifts ended,
 #                        side by side:
 #     top sign-off       signoff run signoff/nlpc_top.toml
-#     top scan shift     scripts/scan_shift.sh top
+#     top scan shift     scripts/scan_shift.sh top, then with --four-state
 #     flat timing        make flat-timing, make check-tile-liberty,
 #                        make tile-handoff-views check-tile-liberty-handoff,
 #                        then make handoff
 #   four-state reset     make check-four-state (after the top's synthesis)
-#   tile scan shift      scripts/scan_shift.sh tile
+#   tile scan shift      scripts/scan_shift.sh tile, then with --four-state
 #   IR sum, power        make check-ir-sum check-power-corners, once both
 #                        sign-off runs ended
 #
@@ -67,10 +67,13 @@ top_branch() {
   # they would all start at once, and the out-of-memory killer stopped the
   # top's sign-off (run record 017, section 12). So the top's parts wait
   # for the tile's.
-  wait_for signoff_tile four_state scan_tile
+  wait_for signoff_tile four_state scan_tile scan_x_tile
   run signoff_top signoff run signoff/nlpc_top.toml --out build/signoff/nlpc_top &
   local p1=$!
-  run scan_top scripts/scan_shift.sh top build/verif/scan &
+  {
+    run scan_top scripts/scan_shift.sh top build/verif/scan
+    run scan_x_top scripts/scan_shift.sh --four-state top build/verif/scan_x_top
+  } &
   local p2=$!
   {
     run flat_timing $make flat-timing
@@ -95,7 +98,10 @@ top_branch &
 top=$!
 run four_state $make check-four-state &
 four=$!
-run scan_tile scripts/scan_shift.sh tile build/verif/scan_tile &
+{
+  run scan_tile scripts/scan_shift.sh tile build/verif/scan_tile
+  run scan_x_tile scripts/scan_shift.sh --four-state tile build/verif/scan_x_tile
+} &
 scan_tile=$!
 
 wait $tile_signoff $top $four $scan_tile
@@ -109,9 +115,9 @@ run power_corners $make check-power-corners
 failed=0
 echo
 echo "signoff_build: summary"
-for name in top_synth signoff_tile top_flow top_bumps_committed signoff_top scan_top \
+for name in top_synth signoff_tile top_flow top_bumps_committed signoff_top scan_top scan_x_top \
             flat_timing tile_liberty tile_handoff_views tile_liberty_handoff handoff \
-            four_state scan_tile ir_sum power_corners; do
+            four_state scan_tile scan_x_tile ir_sum power_corners; do
   if [ ! -f "$logs/$name.status" ]; then
     echo "  $name: NOT RUN"
     failed=1
@@ -127,7 +133,8 @@ for name in signoff_tile signoff_top; do
 done
 grep -E '^(FLAT|flat timing)' "$logs/flat_timing.log" 2>/dev/null | sed 's/^/  /'
 grep -E '^(LIBERTY|tile liberty)' "$logs/tile_liberty.log" "$logs/tile_liberty_handoff.log" 2>/dev/null | sed 's/^/  /'
-grep -E '^(SCAN|4STATE)' "$logs/scan_top.log" "$logs/scan_tile.log" "$logs/four_state.log" 2>/dev/null \
+grep -E '^(SCAN|4STATE)' "$logs/scan_top.log" "$logs/scan_x_top.log" "$logs/scan_tile.log" \
+  "$logs/scan_x_tile.log" "$logs/four_state.log" 2>/dev/null \
   | grep -E 'PASS$|FAIL' | sed 's/^/  /'
 tail -3 "$logs/ir_sum.log" 2>/dev/null | sed 's/^/  /'
 grep -E '^POWER' "$logs/power_corners.log" 2>/dev/null | sed 's/^/  /'

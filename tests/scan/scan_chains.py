@@ -11,10 +11,14 @@ length and polarity go to a $readmemh file, one word a chain: the length
 in bits 30:0 and 1 in bit 31 where the chain inverts.
 
 usage: scan_chains.py NETLIST MODULE CHAINS OUT [--tile TILE_WORDS]
-                      [--skip CHAIN BROKEN_NETLIST]
+                      [--tiles TILE_COUNTS] [--skip CHAIN BROKEN_NETLIST]
+                      [--leak CHAIN NET BROKEN_NETLIST]
 
+--tiles writes the number of tiles on each chain, one word a chain.
 --skip writes a copy of the netlist in which the middle flop of CHAIN is
-taken out of its chain, so that the shift test can be seen to fail.
+taken out of its chain, and --leak one in which that flop's scan enable
+is on the functional net NET instead, so that the shift test can be seen
+to fail.
 """
 
 import re
@@ -95,6 +99,7 @@ def trace(netlist, in_port, out_port, tile):
     length = 0
     inverted = 0
     flops = []
+    tiles = 0
     while True:
         found = netlist.targets(net, out_port)
         if len(found) != 1:
@@ -103,7 +108,7 @@ def trace(netlist, in_port, out_port, tile):
         kind, name, polarity = found[0]
         inverted ^= polarity
         if kind == "out":
-            return length, inverted, flops
+            return length, inverted, flops, tiles
         if len(flops) > 200000:
             sys.exit(f"scan_chains: {in_port} does not end")
         pins = netlist.instances[name][1]
@@ -116,6 +121,7 @@ def trace(netlist, in_port, out_port, tile):
             if not tile:
                 sys.exit(f"scan_chains: {name} is a tile, and no tile trace was given")
             word = tile[0]
+            tiles += 1
             length += word & 0x7FFFFFFF
             inverted ^= word >> 31
             net = pins.get("scan_out")
@@ -126,15 +132,25 @@ def trace(netlist, in_port, out_port, tile):
 def main():
     arguments = sys.argv[1:]
     tile_file = None
+    tiles_file = None
     skip = None
+    leak = None
     if "--tile" in arguments:
         at = arguments.index("--tile")
         tile_file = arguments[at + 1]
+        del arguments[at:at + 2]
+    if "--tiles" in arguments:
+        at = arguments.index("--tiles")
+        tiles_file = arguments[at + 1]
         del arguments[at:at + 2]
     if "--skip" in arguments:
         at = arguments.index("--skip")
         skip = (int(arguments[at + 1]), arguments[at + 2])
         del arguments[at:at + 3]
+    if "--leak" in arguments:
+        at = arguments.index("--leak")
+        leak = (int(arguments[at + 1]), arguments[at + 2], arguments[at + 3])
+        del arguments[at:at + 4]
     if len(arguments) != 4:
         sys.exit(__doc__)
     path, module, chains, output = arguments[0], arguments[1], int(arguments[2]), arguments[3]
@@ -147,34 +163,60 @@ def main():
     netlist = Netlist(*parse(module_text(text, module)))
     words = []
     chain_flops = []
+    chain_tiles = []
     for chain in range(chains):
         suffix = f"[{chain}]" if chains > 1 else ""
-        length, inverted, flops = trace(netlist, "scan_in" + suffix, "scan_out" + suffix, tile)
+        length, inverted, flops, tiles = trace(netlist, "scan_in" + suffix, "scan_out" + suffix, tile)
         print(f"scan_chains: {module} chain {chain}: {length} stages, {len(flops)} of them its own flops, "
               f"{'inverting' if inverted else 'not inverting'}")
         words.append(length | (inverted << 31))
         chain_flops.append(flops)
+        chain_tiles.append(tiles)
     with open(output, "w") as handle:
         handle.write("".join(f"{word:08x}\n" for word in words))
+    if tiles_file:
+        with open(tiles_file, "w") as handle:
+            handle.write("".join(f"{tiles:08x}\n" for tiles in chain_tiles))
 
     if skip:
         chain, broken = skip
-        flops = chain_flops[chain]
-        if len(flops) < 3:
-            sys.exit("scan_chains: chain too short to break")
-        middle = len(flops) // 2
-        feed = netlist.instances[flops[middle]][1]["SI"]
-        after = flops[middle + 1]
-        old = netlist.instances[after][1]["SI"]
-        start = re.search(r"^\s*\w+\s+\\?" + re.escape(after) + r"\s*\(", text, re.M)
-        end = text.index(");", start.end())
-        block = text[start.start():end]
-        patched = re.sub(r"\.SI\(\s*\\?" + re.escape(old) + r"\s*\)", f".SI({escaped(feed)})", block)
-        if patched == block:
-            sys.exit("scan_chains: SI of the flop to rewire not found")
+        flops = middle_flops(chain_flops[chain])
+        feed = netlist.instances[flops[0]][1]["SI"]
+        patched = rewire(text, netlist, flops[1], "SI", feed)
         with open(broken, "w") as handle:
-            handle.write(text[:start.start()] + patched + text[end:])
-        print(f"scan_chains: {flops[middle]} left out of chain {chain} in {broken}")
+            handle.write(patched)
+        print(f"scan_chains: {flops[0]} left out of chain {chain} in {broken}")
+
+    if leak:
+        chain, net, broken = leak
+        flop = middle_flops(chain_flops[chain])[0]
+        patched = rewire(text, netlist, flop, "SE", net)
+        with open(broken, "w") as handle:
+            handle.write(patched)
+        print(f"scan_chains: scan enable of {flop} in chain {chain} on {net} in {broken}")
+
+
+def middle_flops(flops):
+    """The middle flop of a chain and the one after it."""
+    if len(flops) < 3:
+        sys.exit("scan_chains: chain too short to break")
+    middle = len(flops) // 2
+    return flops[middle], flops[middle + 1]
+
+
+def rewire(text, netlist, name, pin, net):
+    """The netlist text with one pin of one instance moved to another net."""
+    old = netlist.instances[name][1][pin]
+    start = re.search(r"^\s*\w+\s+\\?" + re.escape(name) + r"\s*\(", text, re.M)
+    end = text.index(");", start.end())
+    block = text[start.start():end]
+    # The new net goes in as a function's result, because an escaped name
+    # (\g_lane...) would read as a group reference in a replacement string
+    replacement = f".{pin}({escaped(net)})"
+    patched = re.sub(r"\." + pin + r"\(\s*\\?" + re.escape(old) + r"\s*\)", lambda found: replacement, block)
+    if patched == block:
+        sys.exit(f"scan_chains: {pin} of {name} not found")
+    return text[:start.start()] + patched + text[end:]
 
 
 def escaped(net):

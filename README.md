@@ -164,8 +164,10 @@ Sign-off's pending list (`signoff/pending`) has no row: both levels pass
   constraints has a written reason but no proof or testbench assertion,
   because the tester drives both pins; sign-off's constraints do not carry
   it.
-- The scan shift now runs in Verilator, two-state; the old bench's X
-  checking on the scan path is no longer done.
+- The four-state scan shift covers the tile's chain and the top's own
+  three chains. The top-level buffers between the scan ports and the
+  tiles on chains 0 to 15 are shifted only in the two-state Verilator run
+  (run record 018).
 - Mutants that survive: at the top, `scan_en` stuck at 0 in the clock
   gates' test enable, which shows only in a state that the specification
   leaves undefined (run record 007); in the tile, three control mutants
@@ -235,6 +237,21 @@ cycle and every flip-flop starts at a random value, so that a chain output
 that depends on anything else reads wrong bits. Nearly all of the top's run is Verilator's
 build of the model, and the shift itself takes seconds. `--break` leaves one
 flop out of a chain, and the check then fails.
+
+The four-state scan shift (`make check-scan-x`, `scripts/scan_shift.sh
+--four-state tile|top`), which `make check-scan` runs first, shifts the same
+netlists in Icarus with every functional input and every flip-flop
+unknown, so that nothing but the chain can give a known bit at a scan
+output. A chain passes only if its first known bit comes out exactly its
+length after the first bit shifted in and every later bit is the bit
+sent. The tile's run shifts its one chain. The top's run replaces each
+tile by a stub whose outputs are unknown, because Icarus took about an
+hour with the tiles inside, and shifts the top's own three chains; the
+16 chains through a tile are left to the Verilator run, and each stub
+fails the run where the top gives its tile an unknown clock or scan
+input. The two runs take about two and a half and one and a half
+minutes. `--break` and `--x-leak` (one flop's scan enable moved to
+`rst_n`) make it fail.
 
 The test command, which CI runs (6 passed and 0 failed on a fresh clone of 8a5fca9 with an empty HOME, in 12 minutes 28 seconds beside the tile's sign-off of a `make signoff`; 8 minutes 55 seconds alone at b38eba2; later commits change documents alone):
 
