@@ -100,3 +100,67 @@ the pass's 18 minutes 19 seconds; which of them came from the kept
 wires was not traced. Nothing was
 changed, since a faster route changes the layout and needs a full build
 to judge.
+
+4. Clean build 4: one ``make signoff`` from an empty folder
+===========================================================
+
+Clean build 3 (run record 017, section 11) passed at both levels only
+over two sessions. Clean build 4 ran ``make signoff`` in a fresh clone of
+commit c9c3b9a, with ``build/`` linked to a new, empty cache folder, from
+17:39 to 21:56 on 27 December (8 threads for each stage; CI ran beside
+it for 12 minutes, and the four-state trials of section 1 for a few). Commit c9c3b9a
+holds release 1.1's design and flow (cc25549) and the sign-off build's
+order of parts (run record 017, section 12); the four-state scan shift
+of section 1 came after it and is not part of this build. The build
+ended in one run:
+
+::
+
+    signoff_build: signoff_tile ended at 18:30:59 with status 0 after 14 min
+    signoff_build: scan_top ended at 21:06:56 with status 0 after 7 min
+    signoff_build: flat_timing ended at 21:15:32 with status 0 after 15 min
+    signoff_build: signoff_top ended at 21:34:23 with status 0 after 34 min
+      signoff_tile: SIGNOFF PASS nlpc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+      signoff_top: SIGNOFF PASS nlpc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+      FLAT func  slow setup_ps=23.8 hold_ps=25.8 cross_skew_ps=27.3 result=PASS
+      FLAT func  fast setup_ps=270.5 hold_ps=5.3 cross_skew_ps=22.5 result=PASS
+      ir_sum: VDD top 1.319% + tile 0.337% = 1.656% (at most 3.0%) ok
+      ir_sum: VSS top 1.388% + tile 0.329% = 1.717% (at most 3.0%) ok
+      POWER nlpc_top TT total_mw=19.365546 clock_mw=7.235658
+    signoff_build: PASS
+
+The FLAT and POWER lines are cut to the figures that the README's table
+shows. ``record`` passed at both levels (18 of 18 items at the tile, 20
+of 20 at the top), so the layout's figures equal release 1.1's recorded
+ones. Both levels' ``6_final.odb`` are byte for byte those of clean build
+3, and the top's GDS differs from clean build 3's only in the dates of
+its library and structure records. The top's cells by origin
+(``scripts/cell_groups.py``) are 17,109, of which 616 hold buffers. The
+memory in use, read every 30 seconds, reached 32.9 GB, at 21:05 while
+the top's sign-off, scan shift and flat timing ran.
+
+The four-state scan shift of section 1, run afterwards by commit
+8ecb57c's script on this build's databases, passed at both levels
+(tile 3 minutes 11 seconds, top 1 minute 13 seconds).
+
+This machine ran the stages faster than clean build 3's, as shown in the
+following table (minutes, ``build/nlpc_top/stamps/times.txt``).
+
+============================== ================ ================
+Stage                          Clean build 3    Clean build 4
+============================== ================ ================
+Tile's flow and views          65               37
+Top's placement                21.2             14.1
+Top's clock tree               5.0              4.0
+Top's global route             11.8             8.6
+Top's detailed route           22.9             14.7
+Top's ECO passes               43.9, 34.7       28.1, 17.7
+Top's crossing passes          34.7, 36.9, 31.6 23.6, 21.4, 22.4
+Top's final stage              11.3             7.8
+Top's flow in all              256              164
+============================== ================ ================
+
+The whole build took 4 hours 17 minutes. The stage times depend on the
+machine, so a session that starts ``make signoff`` late can still run
+out of time on a slower one; the detailed router's work in the five
+passes (section 3) remains the largest share.

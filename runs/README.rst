@@ -294,6 +294,18 @@ after the stage named. Cells are logic cells (no taps or fill).
      - 0 (router)
      - 17,039
      - 142,899 (die)
+   * - 018
+     - ``nlpc_top``
+     - clean build 4 (c9c3b9a) to GDS, ``make signoff`` from an empty
+       folder in one run of 4 hours 17 minutes: SIGNOFF PASS at both
+       levels with ``record``; databases equal clean build 3's
+     - +24.2
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 17,109
+     - 142,899 (die)
 
 2. Records
 ==========

@@ -31,8 +31,10 @@ a fresh clone of cc25549 on the same folder gave SIGNOFF PASS at
 `nlpc_tile` (28 passed) and `nlpc_top` (30 passed) (run record 017,
 sections 7 and 8). The commits from 97cfe76 to cc25549 change documents
 and the recorded figures alone, and the commits after cc25549 change
-documents alone, but for the order in which `scripts/signoff_build.sh`
-starts its parts (run record 017, section 12).
+documents and the project's own checks alone: the order in which
+`scripts/signoff_build.sh` starts its parts (run record 017, section 12)
+and the four-state scan shift (run record 018, section 1). The design and
+the flow are release 1.1's.
 
 Release 1.1 rebuilds the top's clock around a designed spine
 (specification, section 6.1): an H-tree of 15 fixed cells from the `clk`
@@ -69,6 +71,15 @@ signoff` at commit 8a5fca9 (the release commit with that change and
 documents) on clean build 3's built folder then gave `signoff_build:
 PASS` in one run of 1 hour 20 minutes, with SIGNOFF PASS at both levels
 and the same figures (run record 017, section 12).
+
+Clean build 4, `make signoff` in a fresh clone of commit c9c3b9a (release
+1.1's design and flow with that order of parts) with `build/` linked to a
+new, empty cache folder, gave `signoff_build: PASS` in one uninterrupted
+run of 4 hours 17 minutes: SIGNOFF PASS at `nlpc_tile` (28 passed) and
+`nlpc_top` (30 passed) with `record` at both levels, and every own check
+passed (run record 018, section 4). Both levels' final databases are byte
+for byte those of clean build 3. The four-state scan shift, added after
+c9c3b9a, passed on its databases when run afterwards.
 
 Clean build 1 of release 1.1, at commit eaf45bb (run record 017, section
 4), missed the crossing-register skew in flat timing (40.6 ps at SS
@@ -125,16 +136,13 @@ with the figures of clean build 2 of release 1.1 (run record 017), whose
 Sign-off's pending list (`signoff/pending`) has no row: both levels pass
 `signoff run --release`. The following are open or listed as weaknesses.
 
-- Clean build 3 (`make signoff` at cc25549 from an empty folder) passed
-  at both levels, but over two sessions and with the top's sign-off, IR
-  sum and power run by hand after an out-of-memory stop on the built
-  folder (run record 017, sections 11 and 12). `make signoff` at
-  8a5fca9 on that built folder then passed in one run, but no `make
-  signoff` from an empty folder at the release commit has yet run to
-  `signoff_build: PASS` in one session: it needs about six hours on this
-  machine, of which about 108 minutes are the detailed router's full-die
-  repair in each of the top's five ECO and crossing passes, however few
-  nets a pass changes (run record 017, section 12).
+- A clean build's length depends on the machine: 4 hours 17 minutes for
+  clean build 4 and about six hours for clean build 3 on a slower one.
+  The largest share is the detailed router's work over the whole die in
+  each of the top's five ECO and crossing passes, however few nets a
+  pass changes (run record 017, section 12; run record 018, sections 3
+  and 4). Bounding it would change the routing and needs a full build to
+  judge; none was started.
 - Crossing skew: closed in clean build 2 (27.3 ps at SS, 22.5 ps at FF,
   limit 30 ps), with 2.7 ps of room at SS. Builds A, B and clean build 1
   missed it (48.6, 35.1 and 40.6 ps); the cause and the fix are in run
@@ -217,10 +225,12 @@ and `make tile-handoff-views check-tile-liberty-handoff`.
 side where they are independent (`scripts/signoff_build.sh`, logs in
 `build/logs`), the sign-off command at both levels and the project's own
 checks: flat timing, the tile views against flat timing, the IR sum, the
-four-state reset, the scan shift through every chain, workload power by
+four-state reset, the scan shift through every chain in two and in four states, workload power by
 corner, and the hand-off. It took 3 hours 18 and 3 hours 23 minutes at 8
-threads for clean builds 1 and 2 of release 1.1 (run record 017), and
-about five hours for release 1.0 (run record 014). Stages run again only when the content of their inputs
+threads for clean builds 1 and 2 of release 1.1 (run record 017), 4 hours
+17 minutes for clean build 4 (run record 018), about six hours for clean
+build 3 on a slower machine, and about five hours for release 1.0 (run
+record 014). Stages run again only when the content of their inputs
 changes, and their stamps count paths from the checkout, so a checkout laid
 anew at another path keeps them (builds stamped before commit 33ec624
 run once more). `build/` may be a link to a cache folder. `make top-hold-report`
@@ -253,7 +263,7 @@ input. The two runs take about two and a half and one and a half
 minutes. `--break` and `--x-leak` (one flop's scan enable moved to
 `rst_n`) make it fail.
 
-The test command, which CI runs (6 passed and 0 failed on a fresh clone of 8a5fca9 with an empty HOME, in 12 minutes 28 seconds beside the tile's sign-off of a `make signoff`; 8 minutes 55 seconds alone at b38eba2; later commits change documents alone):
+The test command, which CI runs (6 passed and 0 failed on a fresh clone of 8ecb57c with an empty HOME, in 12 minutes 14 seconds beside the top's flow of a `make signoff`; 8 minutes 55 seconds alone at b38eba2; later commits change documents alone):
 
 ```
 make ci
