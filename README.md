@@ -225,8 +225,9 @@ and `make tile-handoff-views check-tile-liberty-handoff`.
 side where they are independent (`scripts/signoff_build.sh`, logs in
 `build/logs`), the sign-off command at both levels and the project's own
 checks: flat timing, the tile views against flat timing, the IR sum, the
-four-state reset, the scan shift through every chain in two and in four states, workload power by
-corner, and the hand-off. It took 3 hours 18 and 3 hours 23 minutes at 8
+four-state reset, the scan shift through every chain, the four-state
+shift of the tile's and the top's own chains, workload power by corner,
+and the hand-off. It took 3 hours 18 and 3 hours 23 minutes at 8
 threads for clean builds 1 and 2 of release 1.1 (run record 017), 4 hours
 17 minutes for clean build 4 (run record 018), about six hours for clean
 build 3 on a slower machine, and about five hours for release 1.0 (run
