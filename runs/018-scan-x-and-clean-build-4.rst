@@ -164,3 +164,28 @@ The whole build took 4 hours 17 minutes. The stage times depend on the
 machine, so a session that starts ``make signoff`` late can still run
 out of time on a slower one; the detailed router's work in the five
 passes (section 3) remains the largest share.
+
+5. The sign-off build with the four-state scan shift
+====================================================
+
+The changed ``scripts/signoff_build.sh`` of section 1 was then run for
+real: the clone of clean build 4, brought to commit 7964cb6, ran ``make
+signoff`` again on clean build 4's folder from 21:57 to 23:11 (1 hour
+14 minutes, 8 threads for each stage). Every stage of both flows was kept
+by its stamps. The four-state shifts ran in their places, after each
+level's Verilator shift, and the top's parts waited for the tile's:
+
+::
+
+    signoff_build: scan_x_tile ended at 22:08:25 with status 0 after 3 min
+    signoff_build: signoff_tile ended at 22:17:30 with status 0 after 13 min
+    signoff_build: scan_x_top ended at 22:26:07 with status 0 after 1 min
+    signoff_build: signoff_top ended at 22:52:09 with status 0 after 34 min
+      signoff_tile: SIGNOFF PASS nlpc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+      signoff_top: SIGNOFF PASS nlpc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+      scan_x_top.log:SCAN X PASS
+      scan_x_tile.log:SCAN X PASS
+    signoff_build: PASS
+
+Flat timing, the IR sum and power gave section 4's figures. This run
+did not build from an empty folder; clean build 4 did, at c9c3b9a.

@@ -79,7 +79,9 @@ run of 4 hours 17 minutes: SIGNOFF PASS at `nlpc_tile` (28 passed) and
 `nlpc_top` (30 passed) with `record` at both levels, and every own check
 passed (run record 018, section 4). Both levels' final databases are byte
 for byte those of clean build 3. The four-state scan shift, added after
-c9c3b9a, passed on its databases when run afterwards.
+c9c3b9a, passed on its databases, and `make signoff` at 7964cb6 on the
+built folder, which runs it, gave `signoff_build: PASS` in 1 hour 14
+minutes (run record 018, section 5).
 
 Clean build 1 of release 1.1, at commit eaf45bb (run record 017, section
 4), missed the crossing-register skew in flat timing (40.6 ps at SS
