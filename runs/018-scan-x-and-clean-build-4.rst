@@ -161,9 +161,9 @@ Top's flow in all              256              164
 ============================== ================ ================
 
 The whole build took 4 hours 17 minutes. The stage times depend on the
-machine, so a session that starts ``make signoff`` late can still run
-out of time on a slower one; the detailed router's work in the five
-passes (section 3) remains the largest share.
+machine, and a slower one took about six hours (clean build 3). The
+detailed router's work in the five passes (section 3) remains the
+largest share.
 
 5. The sign-off build with the four-state scan shift
 ====================================================
