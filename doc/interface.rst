@@ -108,9 +108,12 @@ Core enters reset while the transfer waits      ERROR; the request is withdrawn
 Register or coefficient word, core running      OKAY after the crossing
 =============================================== ===============================
 
-Without contention a transfer completes in about 7 to 9 ``hclk`` cycles from
-its address phase, as listed in the following table. A cycle more or less is
-possible, because the clocks are asynchronous.
+Without contention the data phase of a transfer lasts about 7 to 9 ``hclk``
+cycles, counted from the edge that takes its address phase to the edge that
+samples ``hreadyout`` high, as listed in the following table. A cycle more or
+less is possible, because the clocks are asynchronous. A transfer whose
+address phase is taken at the edge that completes the previous one can take
+one cycle more, while the previous acknowledge returns low.
 
 =============================== ==============
 Transfer                        ``hclk`` cycles

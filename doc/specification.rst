@@ -234,9 +234,10 @@ Reset       Clears                                           Minimum length     
 =========== ================================================ =========================== =======================================
 ``rst_n``   valid and swap flags, loader, register file,     8 ``clk`` periods and       framer words at the first 3 ``clk``
             flags and counters, active set (zero, scale 0),  4 ``hclk`` periods, both    edges after release are ignored, the
-            armed state, core side of the bridge             clocks running (10 ns)      4th is taken (5th with metastability)
+            armed state, core side of the bridge             clocks at their rated       4th is taken (5th with metastability)
+                                                             frequencies (10 ns)
 ``hresetn`` fabric side of the bridge: AHB response,         16 ``hclk`` periods with    none: an address phase at the first
-            transfer state, request                          ``clk`` running (40 ns)     ``hclk`` edge after release is taken
+            transfer state, request                          ``clk`` at 1.0 GHz (40 ns)  ``hclk`` edge after release is taken
 =========== ================================================ =========================== =======================================
 
 ``rst_n`` is asynchronous. It passes a two-flop synchronizer in the ``clk``
@@ -286,6 +287,9 @@ Clock     Functional mode ``func``  Scan shift mode ``shift``
 ``clk``   1.000 ns                  10.000 ns
 ``hclk``  2.500 ns, asynchronous    10.000 ns
 ========= ========================= ==================================================
+
+Outside the resets ``clk`` may stop or run slower, and a transfer waits for it.
+``hclk`` may stop while no transfer is open.
 
 Setup uncertainty is 30 ps on ``clk`` and 75 ps on ``hclk``, and hold
 uncertainty 8 ps on both. Timing is signed off at SS (0.63 V, 100 C) for setup
