@@ -34,11 +34,10 @@ module nlpc_input_capture
     data <= in_data;
   end
 
-  // Marker acceptance
-  // The loader clears ARMED one edge after an accepted marker, so the
-  // stage 1 swap flag blocks a second marker at that edge.
+  // Marker acceptance. The armed state ends at the edge that accepts a
+  // marker, so a marker at the next edge is dropped.
   assign marker = in_valid & in_swap;
-  assign accept = armed & ~swap;
+  assign accept = armed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

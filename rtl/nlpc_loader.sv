@@ -62,6 +62,7 @@ module nlpc_loader
   logic                       loader_request;
   logic                       loader_grant;
   logic                       landed;
+  logic                       armed_reg;
   logic [VECTOR_BITS-1:0]     set_vector;
   logic [BEAT_BITS-1:0]       beat_data;
   logic                       low_clk;
@@ -131,19 +132,23 @@ module nlpc_loader
     if (!rst_n) begin
       state       <= IDLE;
       count       <= '0;
-      armed       <= 1'b0;
+      armed_reg   <= 1'b0;
       coef_strobe <= 1'b0;
     end else begin
       state       <= state_next;
       count       <= count_next;
       coef_strobe <= (state == SEND);
       if (load_write || marker_accepted) begin
-        armed <= 1'b0;
+        armed_reg <= 1'b0;
       end else if (landed && !load_start) begin
-        armed <= 1'b1;
+        armed_reg <= 1'b1;
       end
     end
   end
+
+  // The armed state ends at the edge that accepts a marker. The stage 1 swap
+  // flag is set at that edge and the register clears at the next one.
+  assign armed = armed_reg & ~marker_accepted;
 
   assign busy = (state != IDLE);
 

@@ -849,6 +849,9 @@ module nlpc_tb;
     bit error;
     ahb_transfer(1'b0, address, '0, data, error);
     check(!error, $sformatf("read of %h got ERROR", address));
+    if (address == ADDR_STATUS)
+      check(!(data[ARMED] === 1'b1 && data[SWAP_PENDING] === 1'b1),
+            $sformatf("STATUS %h shows ARMED with SWAP_PENDING", data));
   endtask
 
   task automatic ahb_expect(logic [12:0] address, logic [31:0] expected, string what);
@@ -1434,6 +1437,80 @@ module nlpc_tb;
           $sformatf("%0d marker offsets refused the LOAD request, expected %0d", refused, SWAP_FLIGHT + 1));
     check(dropped + took_new > 0, "no LOAD request took effect ahead of the marker");
     check(after_flight > 0, "no LOAD request followed a finished swap");
+  endtask
+
+  // ==========================================================================
+  // Test: STATUS read across an accepted marker
+  // ==========================================================================
+
+  // ARMED ends when a marker is accepted and SWAP_PENDING starts then, so no
+  // STATUS read shows both (interface, section 3.3). A marker is sent at each
+  // clk offset from 0 to 30 after the address phase of a STATUS read, in two
+  // passes of opposite hclk edge parity. Two sets alternate, so a read that
+  // samples the register file in the cycle after the acceptance shows the new
+  // set pending with the old one still active, since ACTIVE_SET changes one
+  // edge after the acceptance (interface, section 4). The test fails unless
+  // some read was sampled in that cycle.
+  task automatic test_status_marker();
+    logic [255:0] vectors [2];
+    logic [31:0]  status;
+    int           old_set;
+    int           new_set;
+    int           hits;
+    int           pending_reads;
+
+    reset_all();
+    for (int s = 0; s < 2; s++) begin
+      write_set(20 + s, random_set(5 + s, 0));
+      vectors[s] = set_image(20 + s);
+    end
+    load_set(21, vectors[1]);
+    swap_in(21, vectors[1]);
+    for (int i = 0; i < 4; i++)
+      send_word(random_word());
+    drain();
+    old_set       = 21;
+    hits          = 0;
+    pending_reads = 0;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int offset = 0; offset <= 30; offset++) begin
+        new_set = (old_set == 20) ? 21 : 20;
+        load_set(new_set, vectors[new_set - 20]);
+        align_hclk();
+        if (hclk_edges % 2 != pass)
+          hclk_tick();
+        fork
+          read_status(status);
+          begin
+            @(ahb_addr_start);
+            @(posedge clk);
+            clk_tick(offset);
+            swap_in(new_set, vectors[new_set - 20]);
+            for (int i = 0; i < 3; i++)
+              send_word(random_word());
+          end
+        join
+        drain();
+        check(!(status[ARMED] && status[SWAP_PENDING]),
+              $sformatf("pass %0d offset %0d: STATUS %h shows ARMED with SWAP_PENDING", pass, offset, status));
+        if (status[SWAP_PENDING])
+          pending_reads++;
+        if (status[SWAP_PENDING] && int'(status[22:16]) == old_set) begin
+          hits++;
+          check(status === status_word(1'b0, 1'b0, 1'b1, new_set, old_set, 1'b1),
+                $sformatf("pass %0d offset %0d: STATUS %h in the cycle after the acceptance, expected %h",
+                          pass, offset, status, status_word(1'b0, 1'b0, 1'b1, new_set, old_set, 1'b1)));
+          $display("status_marker: pass %0d, marker %0d clk cycles after the read's address phase: STATUS %h sampled in the cycle after the acceptance",
+                   pass, offset, status);
+        end
+        old_set = new_set;
+      end
+    end
+    $display("status_marker: %0d reads with SWAP_PENDING, %0d of them sampled in the cycle after the acceptance",
+             pending_reads, hits);
+    check(hits > 0, "no STATUS read was sampled in the cycle after an accepted marker");
+    expect_idle_status(1'b0, old_set, "after the last swap");
   endtask
 
   // A word whose results differ under each pair of distinct sets
@@ -2293,6 +2370,7 @@ module nlpc_tb;
       "extremes":      test_extremes();
       "swap":          test_swap();
       "conflict":      test_conflict();
+      "status_marker": test_status_marker();
       "ahb":           test_ahb();
       "core_reset": begin
         test_core_reset();
