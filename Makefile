@@ -198,6 +198,24 @@ check-tile-floorplan:
 check-tile-slvt:
 	$(PYTHON) scripts/slvt_share.py $(TILE_RESULTS)/3_place.odb
 
+# SLVT share of each level's final layout (specification, section 8.3).
+# Timing repair after placement and the top's final flavor swaps may use
+# SLVT, so the cap is judged on 6_final.odb; the sign-off build runs both.
+.PHONY: check-slvt-tile check-slvt-top check-slvt-bad
+check-slvt-tile:
+	$(PYTHON) scripts/slvt_share.py $(TILE_RESULTS)/6_final.odb
+
+check-slvt-top:
+	$(PYTHON) scripts/slvt_share.py $(CURDIR)/build/nlpc_top/results/asap7/nlpc_top/base/6_final.odb
+
+# The script fails on a netlist over the cap and on a database it can't read
+check-slvt-bad:
+	@! $(PYTHON) scripts/slvt_share.py tests/cases/slvt_share_over.v
+	@echo "not a database" > $(TMPDIR)/slvt_share_bad.odb
+	@! $(PYTHON) scripts/slvt_share.py $(TMPDIR)/slvt_share_bad.odb
+	@rm -f $(TMPDIR)/slvt_share_bad.odb
+	@echo "check-slvt-bad: PASS, slvt_share.py failed on both bad inputs"
+
 # CI: the tile from synthesis to global placement, then its checks
 .PHONY: ci-tile-place
 ci-tile-place: tile-place

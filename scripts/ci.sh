@@ -59,6 +59,10 @@ signoff run signoff/nlpc_tile.toml --early build/nlpc_tile/results/asap7/nlpc_ti
   --out "$out/tile_early" >"$out/tile_early.log" 2>&1
 judge "nlpc_tile early" "$out/tile_early.log" $?
 
+# The SLVT share script on its bad inputs
+make check-slvt-bad >"$out/slvt_bad.log" 2>&1
+plain "SLVT share check fails on bad inputs" "$out/slvt_bad.log" $?
+
 # Top: synthesized netlist for its early checks
 make top-synth NUM_CORES=4 >"$out/top_synth.log" 2>&1
 plain "top synthesis" "$out/top_synth.log" $?

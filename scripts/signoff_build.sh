@@ -9,10 +9,11 @@
 # by side, each with its log in build/logs:
 #
 #   tile sign-off        signoff run signoff/nlpc_tile.toml
+#   tile SLVT share      make check-slvt-tile on the tile's 6_final.odb
 #   top                  make top-final top-bumps, the bump points compared
-#                        with the committed ones, then, once the tile's
-#                        sign-off, four-state check and scan shifts ended,
-#                        side by side:
+#                        with the committed ones, make check-slvt-top on the
+#                        top's 6_final.odb, then, once the tile's sign-off,
+#                        four-state check and scan shifts ended, side by side:
 #     top sign-off       signoff run signoff/nlpc_top.toml
 #     top scan shift     scripts/scan_shift.sh top, then with --four-state
 #     flat timing        make flat-timing, make check-tile-liberty,
@@ -61,6 +62,7 @@ wait_for() {
 top_branch() {
   run top_flow $make top-final top-bumps || return 1
   run top_bumps_committed git diff --exit-code signoff/nlpc_top.power.toml || return 1
+  run slvt_top $make check-slvt-top
   # The top's sign-off, scan shift and flat timing take much memory
   # together. In a build from an empty folder the tile's parts have long
   # ended when the top's flow does, but where the top is already built
@@ -92,6 +94,7 @@ rm -f "$logs"/*.status
 # flow don't both start it
 run top_synth $make top-synth
 
+run slvt_tile $make check-slvt-tile
 run signoff_tile signoff run signoff/nlpc_tile.toml --out build/signoff/nlpc_tile &
 tile_signoff=$!
 top_branch &
@@ -115,7 +118,7 @@ run power_corners $make check-power-corners
 failed=0
 echo
 echo "signoff_build: summary"
-for name in top_synth signoff_tile top_flow top_bumps_committed signoff_top scan_top scan_x_top \
+for name in top_synth slvt_tile signoff_tile top_flow top_bumps_committed slvt_top signoff_top scan_top scan_x_top \
             flat_timing tile_liberty tile_handoff_views tile_liberty_handoff handoff \
             four_state scan_tile scan_x_tile ir_sum power_corners; do
   if [ ! -f "$logs/$name.status" ]; then
@@ -136,6 +139,8 @@ grep -E '^(LIBERTY|tile liberty)' "$logs/tile_liberty.log" "$logs/tile_liberty_h
 grep -E '^(SCAN|4STATE)' "$logs/scan_top.log" "$logs/scan_x_top.log" "$logs/scan_tile.log" \
   "$logs/scan_x_tile.log" "$logs/four_state.log" 2>/dev/null \
   | grep -E 'PASS$|FAIL' | sed 's/^/  /'
+grep -H -E '^slvt_share: (PASS|FAIL)' "$logs/slvt_tile.log" "$logs/slvt_top.log" 2>/dev/null \
+  | sed "s|^$logs/||; s/^/  /"
 tail -3 "$logs/ir_sum.log" 2>/dev/null | sed 's/^/  /'
 grep -E '^POWER' "$logs/power_corners.log" 2>/dev/null | sed 's/^/  /'
 if [ $failed = 0 ]; then

@@ -1,7 +1,15 @@
 #!/usr/bin/env python3
 # =============================================================================
-# slvt_share.py        SLVT cells as a share of all cells
+# slvt_share.py        SLVT cells as a share of all cells of one level
 # =============================================================================
+#
+# usage: slvt_share.py [--limit PCT] DESIGN
+#
+# DESIGN is a netlist (.v) or a database (.odb) of one level. The cells of
+# the level are its standard cells; taps, fillers and decaps are not
+# counted, nor are the blocks that it places (the tiles and the SRAM at the
+# top), each of which is a level of its own or a kit macro. Fails above the
+# limit, on a design without cells and on a database that can't be read.
 
 import argparse
 import collections
@@ -21,7 +29,8 @@ NAMES = {"SL": "SLVT", "L": "LVT", "R": "RVT", "SRAM": "SRAM"}
 DUMP = r"""
 read_db $::env(SHARE_ODB)
 foreach inst [[ord::get_db_block] getInsts] {
-  puts "CELL [[$inst getMaster] getName]"
+  set master [$inst getMaster]
+  puts "CELL [$master getName] [$master getType]"
 }
 puts "DONE"
 """
@@ -46,7 +55,20 @@ def masters_from_database(path, openroad):
     if run.returncode != 0 or "DONE" not in lines:
         sys.stderr.write(run.stdout[-2000:] + run.stderr[-2000:])
         sys.exit("slvt_share: FAIL, the database could not be read")
-    return [line.split()[1] for line in lines if line.startswith("CELL ")]
+    masters = []
+    blocks = collections.Counter()
+    for line in lines:
+        if line.startswith("CELL "):
+            fields = line.split()
+            if len(fields) != 3:
+                sys.exit(f"slvt_share: FAIL, unparsed line {line!r}")
+            if fields[2].startswith("BLOCK"):
+                blocks[fields[1]] += 1
+            else:
+                masters.append(fields[1])
+    for name, count in sorted(blocks.items()):
+        print(f"slvt_share: block {name} x{count}, not counted")
+    return masters
 
 
 def main():
