@@ -56,7 +56,6 @@
       "+test=extremes",
       "+test=swap",
       "+test=conflict",
-      "+test=status_marker",
       "+test=ahb",
       "+test=core_reset",
       "+test=fabric_reset",

@@ -2368,7 +2368,10 @@ module nlpc_tb;
       "workload":      test_workload();
       "random":        test_random();
       "extremes":      test_extremes();
-      "swap":          test_swap();
+      "swap": begin
+        test_swap();
+        test_status_marker();
+      end
       "conflict":      test_conflict();
       "status_marker": test_status_marker();
       "ahb":           test_ahb();
