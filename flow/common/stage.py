@@ -66,7 +66,8 @@ OWN_STAGES.update({name: ("eco1", "eco2", "cross1", "cross2", "cross3", "final")
 OWN_STAGES.update({name: "final" for name in (
     "NLPC_VT_DATABASE", "NLPC_VT_SPEF", "NLPC_VT_SLEW_LIMIT_PS", "NLPC_VT_SLEW_MARGIN_PS",
     "NLPC_VT_SKEW_LIMIT_PS", "NLPC_VT_SKEW_MARGIN_PS",
-    "NLPC_VT_CROSS_LIMIT_PS", "NLPC_VT_CROSS_MARGIN_PS", "NLPC_VT_CROSS")})
+    "NLPC_VT_CROSS_LIMIT_PS", "NLPC_VT_CROSS_MARGIN_PS", "NLPC_VT_CROSS",
+    "NLPC_VT_SETUP_MARGIN_PS", "NLPC_VT_HOLD_MARGIN_PS")})
 
 SOURCED = re.compile(r"flow/(?:common|nlpc_top|nlpc_tile)/[\w.]+")
 

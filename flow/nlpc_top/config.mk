@@ -272,6 +272,11 @@ export NLPC_VT_SKEW_MARGIN_PS = 10
 # specification's 30 ps, less a margin (flow/nlpc_top/cross.tcl)
 export NLPC_VT_CROSS_LIMIT_PS  = 30
 export NLPC_VT_CROSS_MARGIN_PS = 4
+# Setup: paths under the margin at the slow corner get RVT to LVT swaps on
+# their data cells, each kept while hold through it stays at the ECO's hold
+# margin (flow/nlpc_top/vt.tcl, step 4)
+export NLPC_VT_SETUP_MARGIN_PS = 20
+export NLPC_VT_HOLD_MARGIN_PS  = 10
 
 # ----------------------------------------------------------------------------
 # Final report

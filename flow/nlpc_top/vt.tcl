@@ -20,6 +20,12 @@
 #      across the tile boundary that is further from a tile partner than
 #      NLPC_VT_CROSS_LIMIT_PS less NLPC_VT_CROSS_MARGIN_PS, one flavor faster
 #      or slower.
+#   4. setup: RVT cells on the data part of the worst functional path at
+#      the slow corner, while its slack is under NLPC_VT_SETUP_MARGIN_PS,
+#      become LVT, each kept only if hold through it at either corner stays
+#      at or above NLPC_VT_HOLD_MARGIN_PS. The crossing passes before this
+#      stage move clock arrivals and wires after the ECO's setup repair, and
+#      left the loader's broadcast bus to lane 0 at +3.4 ps (run record 019).
 # The pass stops with an error if setup or hold (both modes) then fails, or
 # if any cell moved.
 
@@ -555,6 +561,78 @@ if {[info exists ::env(NLPC_VT_CROSS)] && $::env(NLPC_VT_CROSS) eq "1"} {
 } else {
   puts "vt: cross: off (NLPC_VT_CROSS is not 1)"
 }
+
+# ----------------------------------------------------------------------------
+# 4. Setup
+# ----------------------------------------------------------------------------
+
+# Worst slack of the paths through a pin, in ps: max at the slow corner,
+# min at both
+proc slack_through {pin side corners} {
+  set worst 1e9
+  foreach corner $corners {
+    foreach path [find_timing_paths -through $pin -path_delay $side -scenes $corner] {
+      set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+    }
+  }
+  return $worst
+}
+set setup_margin $::env(NLPC_VT_SETUP_MARGIN_PS)
+set hold_margin  $::env(NLPC_VT_HOLD_MARGIN_PS)
+set setup_tried [dict create]
+for {set round 0} {$round < 100} {incr round} {
+  set ends [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    error "vt: setup: no path at the slow corner"
+  }
+  set worst_end [lindex $ends 0]
+  set worst [sta::time_sta_ui [$worst_end slack]]
+  if {$worst >= $setup_margin} {
+    break
+  }
+  puts [format "vt: setup: round %d, %.1f ps at %s" $round $worst [get_full_name [$worst_end pin]]]
+  set swapped 0
+  # The path's pins run back from the endpoint; its data part ends at the
+  # launching register, behind which its clock path lies
+  foreach pin [[$worst_end path] pins] {
+    if {[sta::pin_direction $pin] ne "output" || [$pin instance] eq "NULL"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[register_master [$inst getMaster]] || [$inst isBlock]} {
+      break
+    }
+    if {[dict exists $setup_tried [$inst getName]]} {
+      continue
+    }
+    dict set setup_tried [$inst getName] 1
+    set master [$inst getMaster]
+    if {![string match *_ASAP7_75t_R [$master getName]] || [$master findMTerm CLK] ne "NULL"} {
+      continue
+    }
+    set faster [faster_master $master]
+    if {$faster eq ""} {
+      continue
+    }
+    replace_cell [$inst getName] [$faster getName]
+    set hold [slack_through $pin min {slow fast}]
+    if {$hold < $hold_margin} {
+      replace_cell [$inst getName] [$master getName]
+      puts [format "vt: setup: %s kept, hold through it would be %.1f ps" [$inst getName] $hold]
+      continue
+    }
+    lappend ::swaps [list [$inst getName] [$master getName] [$faster getName] setup]
+    puts [format "vt: setup  %-48s %s -> %s, hold through it %.1f ps" \
+      [$inst getName] [$master getName] [$faster getName] $hold]
+    incr swapped
+  }
+  if {!$swapped} {
+    puts [format "vt: setup: no cell left to swap on the worst path, %.1f ps" $worst]
+    break
+  }
+}
+puts [format "vt: setup: worst %.1f ps at the slow corner after %d swaps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [llength [lmap e $::swaps {expr {[lindex $e 3] eq "setup" ? $e : [continue]}}]]]
 
 # ----------------------------------------------------------------------------
 # Checks and result
