@@ -20,10 +20,10 @@ interface document (*Scilly-NLPC Interface*). This document specifies the
 function, the pipeline, the coefficient sets, resets, clocks, test and the
 floorplan.
 
-The RTL is frozen at commit 4e06a93, the last change to ``rtl/``. The first
-routed sign-off runs of both levels called for no RTL change. A later
-change needs a reason from a report, a review finding or a failing test,
-named in its commit.
+The RTL is frozen at commit 65a1e1a, the last change to ``rtl/``, which
+ends the armed state at the edge that accepts a marker. A later change
+needs a reason from a report, a review finding or a failing test, named in
+its commit.
 
 2. Function
 ===========

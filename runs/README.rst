@@ -306,6 +306,29 @@ after the stage named. Cells are logic cells (no taps or fill).
      - 0
      - 17,109
      - 142,899 (die)
+   * - 019
+     - ``nlpc_top``
+     - clean build 5, first run (de18b3c, RTL mended at 65a1e1a) to GDS,
+       ``make signoff`` from an empty folder: SIGNOFF PASS at the tile;
+       top 29 passed, ``record`` failed on setup slack
+     - +3.4
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 17,204
+     - 142,899 (die)
+   * - 019
+     - ``nlpc_top``
+     - trial of the final stage's setup swaps on a copy of that run's
+       filled database: 21 RVT cells to LVT
+     - +20.3 (flow)
+     - 0
+     - +7.8 (FF)
+     - n/a
+     - n/a
+     - 17,204
+     - 142,899 (die)
 
 2. Records
 ==========
@@ -364,3 +387,7 @@ after the stage named. Cells are logic cells (no taps or fill).
   tile's chain and the top's own chains, the tile views read against the
   corrected flow notes, the wires that an incremental route changes, and
   clean build 4.
+* ``019-armed-at-acceptance-and-clean-build-5.rst``: ARMED ending at the
+  edge that accepts a marker and its test, the SLVT share on both final
+  databases, clean build 5 of the mended RTL and the final stage's setup
+  swaps.

@@ -10,112 +10,92 @@ slave with its clock crossing, the coefficient SRAM and its loader.
 
 ![Routed nlpc_top](doc/images/nlpc_top_routed.png)
 
-*The routed top level of release 1.1, from clean build 2 (commit 97cfe76):
-534.6 x 267.3 um, lanes 0 to 15 in two rows of eight, the SRAM at the east
-edge, M1 to M7 shown, drawn by `make top-picture` from its final database.
-The placed top of release 1.0 is in `doc/images/nlpc_top_placed.png` and
-the routed tile in `doc/images/nlpc_tile_routed.png`.*
+*The routed top level of clean build 5 (run record 019), drawn by the
+recipe of `make top-picture` from the final database of its first run
+(commit de18b3c): 534.6 x 267.3 um, lanes 0 to 15 in two rows of eight,
+the SRAM at the east edge, M1 to M7 shown. The placed top of release 1.0
+is in `doc/images/nlpc_top_placed.png` and the routed tile in
+`doc/images/nlpc_tile_routed.png`.*
 
 ## Status
 
-**Release 1.1** is commit cc25549, signed off. `make signoff` from a
-fresh clone of commit 97cfe76 with `build/` linked to a new, empty cache
-folder (clean build 2, run record 017, section 6; 3 hours 23 minutes)
-built both levels to GDS and ran every check: SIGNOFF PASS at
-`nlpc_tile`, and at `nlpc_top` every check but `record` passed, which
-compared the new layout with release 1.0's recorded figures. Every own
-check of the project passed in that build. `signoff run --record` on its
-folder then gave SIGNOFF PASS at `nlpc_top` and wrote the top's figures
-to `runs/signoff.csv` (commit cc25549), and `signoff run --release` from
-a fresh clone of cc25549 on the same folder gave SIGNOFF PASS at
-`nlpc_tile` (28 passed) and `nlpc_top` (30 passed) (run record 017,
-sections 7 and 8). The commits from 97cfe76 to cc25549 change documents
-and the recorded figures alone, and the commits after cc25549 change
-documents and the project's own checks alone: the order in which
-`scripts/signoff_build.sh` starts its parts (run record 017, section 12)
-and the four-state scan shift (run record 018, section 1). The design and
-the flow are release 1.1's.
+The figures below come from commit de18b3c (clean build 5, first run);
+the commits after it up to this one change the final stage's swaps
+(0f809f1) and documents.
 
-Release 1.1 rebuilds the top's clock around a designed spine
-(specification, section 6.1): an H-tree of 15 fixed cells from the `clk`
-pin to the 16 tile clock pins, register lines that hang the top's own
-leaves off it, leaves with registers on paths across the tile boundary
-balanced to the middle of their tile partners' clock windows, the chains
-stitched again by clock leaf, hold margins derived from measured movement
-(section 6.2), the kit's hold cells, and tile views written as the
-hand-off views are, one corner a session. The plan was reviewed again
-(plan review, section 3); run records 016 and 017 hold the trials and
-builds. The RTL is frozen at 4e06a93, and the testbench and its vectors
-were locked during the change.
+The RTL was mended after release 1.1 at commit 65a1e1a: the armed state
+now ends at the edge that accepts a marker, so that no STATUS read shows
+ARMED with SWAP_PENDING (interface, section 3.3; run record 019, section
+1). The testbench checks every STATUS read for it and sweeps a marker
+across a STATUS read, and fails on the RTL before the mend. `make
+signoff` also judges the SLVT share on both levels' final databases
+(run record 019, section 2). Release 1.1's layout is of the RTL before
+the mend, so the block was laid out again by a full run of the flow,
+clean build 5. The flow holds no ECO script or patch bound to one
+layout, so none was set aside.
 
-**Release 1.0** is commit 24bd22d, signed off: `make signoff` from an
-empty build folder at commit 6bee54c (run record 014) built the tile and
-the top to GDS and gave SIGNOFF PASS at `nlpc_tile` and `nlpc_top` in both
-modes at every corner, `signoff run --release` passed at both levels at
-0e6da64, and the project's own checks passed. Release 1.0 stays buildable
-from its commit, with its own integration notes there. The repository
-holds no release tag.
+Clean build 5 ran `make signoff` at commit de18b3c on a new machine from
+an empty build folder, whose tile stages `make tile-final tile-views`
+had just built from the same inputs (run record 019, section 3). The
+tile and the top's flow, the top's sign-off and every own check that
+ran passed, but for one check: at `nlpc_tile` SIGNOFF PASS (28 passed);
+at `nlpc_top` 29 checks passed and `record` failed on setup slack alone,
++3.4 ps at SS against release 1.1's recorded +24.2 ps, 20.8 ps off where
+20 ps is allowed. Flat timing, the tile views against flat timing, the
+scan shift in both simulators, the four-state reset and the SLVT share
+passed. The hand-off, the IR sum and power were not run: the build was
+stopped for the change below.
 
-Clean build 3, `make signoff` at the release commit cc25549 itself from a
-fresh clone and an empty folder, gave SIGNOFF PASS at `nlpc_tile` (28
-passed) and `nlpc_top` (30 passed), `record` included at both levels, and
-every own check passed, with clean build 2's figures wherever they were
-compared (run record 017, section 11). It did not do so in one
-uninterrupted run: it took two sessions, since a clean build needs about
-six hours on this machine, and when `make signoff` was run again on the
-built folder the out-of-memory killer stopped the top's sign-off, which
-was then run alone by the script's command, with the IR sum and power
-after it. `scripts/signoff_build.sh` now starts the top's sign-off, scan
-shift and flat timing only after the tile's parts have ended, and `make
-signoff` at commit 8a5fca9 (the release commit with that change and
-documents) on clean build 3's built folder then gave `signoff_build:
-PASS` in one run of 1 hour 20 minutes, with SIGNOFF PASS at both levels
-and the same figures (run record 017, section 12).
+The worst path is the loader's coefficient broadcast from the east
+column to lane 0, on RVT repeaters. Commit 0f809f1 adds a setup step to
+the final stage's same-footprint flavor swaps: RVT to LVT on the data
+cells of paths under 20 ps of setup at SS, each kept only while hold
+through it stays at 10 ps. On a copy of the first run's filled database
+it swapped 21 cells and gave +20.3 ps at SS with hold unchanged (run
+record 019, section 3). `make signoff` at 0f809f1 on clean build 5's
+folder had not ended when this commit was written, so the layout of the
+mended RTL is not yet signed off.
 
-Clean build 4, `make signoff` in a fresh clone of commit c9c3b9a (release
-1.1's design and flow with that order of parts) with `build/` linked to a
-new, empty cache folder, gave `signoff_build: PASS` in one uninterrupted
-run of 4 hours 17 minutes: SIGNOFF PASS at `nlpc_tile` (28 passed) and
-`nlpc_top` (30 passed) with `record` at both levels, and every own check
-passed (run record 018, section 4). Both levels' final databases are byte
-for byte those of clean build 3. The four-state scan shift, added after
-c9c3b9a, passed on its databases, and `make signoff` at 7964cb6 on the
-built folder, which runs it, gave `signoff_build: PASS` in 1 hour 14
-minutes (run record 018, section 5).
+**Release 1.1** is commit cc25549, signed off on clean build 2 of commit
+97cfe76: SIGNOFF PASS at `nlpc_tile` (28 passed) and `nlpc_top` (30
+passed) in the recording and release runs, and every own check passed
+(run record 017, sections 6 to 8). Clean builds 3 and 4 rebuilt release
+1.1's design and flow from empty folders and gave the same databases
+byte for byte, with SIGNOFF PASS at both levels (run records 017,
+section 11, and 018, section 4). Release 1.1 rebuilt the top's clock
+around a designed spine (specification, section 6.1); run records 016
+and 017 hold the trials and builds.
 
-Clean build 1 of release 1.1, at commit eaf45bb (run record 017, section
-4), missed the crossing-register skew in flat timing (40.6 ps at SS
-against 30 ps) and was not released; the cause and the fix that clean
-build 2 carries are in run record 017, section 5.
+**Release 1.0** is commit 24bd22d, signed off on a clean build at commit
+6bee54c (run record 014). Releases stay buildable from their commits,
+with their own integration notes there. The repository holds no release
+tag.
 
-The figures below are those of release 1.0 (run record 014) and of clean
-builds 1 and 2 of release 1.1 (run record 017), with the targets of
-release 1.1. Clean build 2 is release 1.1.
-
-| Figure | Specification or 1.1 target | Release 1.0 | Clean build 1 (eaf45bb) | Release 1.1: clean build 2 (97cfe76) |
+| Figure | Specification or 1.1 target | Release 1.0 | Release 1.1: clean build 2 (97cfe76) | Clean build 5, first run (de18b3c) |
 |---|---|---|---|---|
-| `clk` mean arrival at the top's registers, SS / FF | at most 450 / 280 ps | 742.4 / 449.5 ps | 414.4 / 253.6 ps | 415.6 / 254.7 ps |
-| Hold buffers at the top | at most 3,500 | 8,636 | 590 | 616 |
-| Placed cells at the top | at most 20,000 | 25,525 | 17,048 | 17,109 |
-| Clock tree buffers at the top | | 1,849 | 1,753 | 1,759 |
-| Workload power at TT: top's cells / of it clock / block | all lower than 1.0 | 24.47 / 9.40 / 233.5 mW | 19.20 / 7.05 / 228.2 mW | 19.37 / 7.24 / 228.4 mW |
-| Top setup, func, SS / TT / FF | met | +32.0 / +166.7 / +240.4 ps | +27.5 / +197.6 / +268.8 ps | +24.2 / +196.7 / +272.6 ps |
-| Top hold, both modes, SS / TT / FF | met | +25.2 / +17.5 / +8.7 ps | +24.0 / +17.6 / +10.3 ps | +26.0 / +18.0 / +10.2 ps |
-| Top port skew | at most 50 ps | 40.3 ps | 29.8 ps | 25.3 ps |
-| Top clock-pin slew | at most 60 ps at TT | 36.7 ps | 35.1 ps | 37.3 ps |
-| Top slew | at most 320 ps | 309.3 ps SS | 296.1 ps SS | 301.3 ps SS |
-| Flat timing, setup SS / hold FF | met | +27.3 / +7.8 ps | +27.2 / +5.2 ps | +23.8 / +5.3 ps |
-| Crossing-register skew, SS / FF | at most 30 ps | 27.2 / 24.8 ps | 40.6 / 23.3 ps (missed) | 27.3 / 22.5 ps |
-| IR drop at the top | at most 2.5% | 1.395% | 1.388% | 1.388% |
-| Scan shift of the top | pass, under its time-out | PASS, 69 min (Icarus) | PASS, 5 min (Verilator) | PASS, 6 min (Verilator) |
-| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS | 29 passed, `record` failed | SIGNOFF PASS in the recording and release runs (`record` failed on 1.0's figures in `make signoff`) |
-| Sign-off of the tile | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, and in the release run |
+| `clk` mean arrival at the top's registers, SS / FF | at most 450 / 280 ps | 742.4 / 449.5 ps | 415.6 / 254.7 ps | 412.8 / 252.4 ps |
+| Hold buffers at the top | at most 3,500 | 8,636 | 616 | 681 |
+| Placed cells at the top | at most 20,000 | 25,525 | 17,109 | 17,204 |
+| Clock tree buffers at the top | | 1,849 | 1,759 | 1,842 |
+| Workload power at TT: top's cells / of it clock / block | all lower than 1.0 | 24.47 / 9.40 / 233.5 mW | 19.37 / 7.24 / 228.4 mW | not run / not run / 228.8 mW |
+| Top setup, func, SS / TT / FF | met | +32.0 / +166.7 / +240.4 ps | +24.2 / +196.7 / +272.6 ps | +3.4 / +163.4 / +219.9 ps |
+| Top hold, both modes, SS / TT / FF | met | +25.2 / +17.5 / +8.7 ps | +26.0 / +18.0 / +10.2 ps | +26.4 / +14.9 / +7.8 ps |
+| Top port skew | at most 50 ps | 40.3 ps | 25.3 ps | 17.1 ps |
+| Top clock-pin slew | at most 60 ps at TT | 36.7 ps | 37.3 ps | 47.5 ps |
+| Top slew | at most 320 ps | 309.3 ps SS | 301.3 ps SS | 308.5 ps SS |
+| Flat timing, setup SS / hold FF | met | +27.3 / +7.8 ps | +23.8 / +5.3 ps | +2.9 / +5.0 ps |
+| Crossing-register skew, SS / FF | at most 30 ps | 27.2 / 24.8 ps | 27.3 / 22.5 ps | 28.8 / 22.9 ps |
+| IR drop at the top | at most 2.5% | 1.395% | 1.388% | 1.390% |
+| SLVT share, tile / top | at most 25% at each level | 0.2% / 0.0% | not measured on the final databases | 0.2% / 0.0% (41 of 25,144; 3 of 17,204 cells) |
+| Scan shift of the top | pass, under its time-out | PASS, 69 min (Icarus) | PASS, 6 min (Verilator) | PASS, 6 min 57 s (Verilator); four-state PASS, 1 min 45 s |
+| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS in the recording and release runs | 29 passed, `record` failed on setup slack |
+| Sign-off of the tile | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, and in the release run | SIGNOFF PASS |
 
-Clean build 2 meets every target of release 1.1 for the clock arrival,
-hold buffers, cells and power. Against release 1.0 it gives up setup at
-SS (+24.2 against +32.0 ps, the slowest path now the reset synchronizer
-to lane 0's reset register), flat setup at SS (+23.8 against +27.3 ps),
-flat hold at FF (+5.3 against +7.8 ps) and 0.1 ps of crossing skew at SS.
+Clean build 5's first run meets every target of release 1.1 and every
+limit that it measured, but gives up setup margin: +3.4 ps at SS in the
+top's sign-off and +2.9 ps in flat timing, where release 1.1 had +24.2
+and +23.8 ps, and the crossing skew at SS has 1.2 ps of room. Release
+1.0's SLVT share is that of run record 014.
 
 Figures that rest on estimates: everything on the SRAM's paths and power,
 whose kit view is typical only (derated by 10% for timing, and counted at
@@ -131,22 +111,44 @@ FF with its comparison against flat timing; the top's constraints of modes
 arrivals they rest on; the pin order; and the flat timing reports.
 `doc/integration.rst` tells how to place, clock, power and time the macro,
 with the figures of clean build 2 of release 1.1 (run record 017), whose
-`make signoff` wrote the hand-off in its build folder.
+`make signoff` wrote the hand-off in its build folder. Clean build 5 has
+not yet written a hand-off.
 
 ## Open items
 
-Sign-off's pending list (`signoff/pending`) has no row: both levels pass
-`signoff run --release`. The following are open or listed as weaknesses.
+Sign-off's pending list (`signoff/pending`) has no row. The following are
+open or listed as weaknesses.
+
+- The layout of the mended RTL is not yet signed off: clean build 5's
+  first run failed `record` at the top on setup slack (+3.4 ps at SS),
+  and `make signoff` at 0f809f1, with the final stage's setup swaps, was
+  still running when this commit was written (run record 019, section 3).
+- Setup margin: the loader's coefficient broadcast from the east column
+  to lane 0 crosses the die on repeaters that placement and repair
+  sized. The ECO repairs setup to 25 ps on global-route parasitics, and
+  the routes and the three crossing passes after it move wires and clock
+  arrivals. In clean build 5's first run this path kept +3.4 ps at SS
+  (+2.9 ps flat).
+- The stage stamps count every project file named in a sourced Tcl
+  file's text, comments included. `flow/nlpc_top/cross.tcl`, which the
+  clock-tree stage sources, names `vt.tcl` in a comment, so a change to
+  the final stage's script runs the top's flow again from the clock tree
+  (about 2 hours 20 minutes). Narrowing the rule would change every
+  stamp and rebuild both levels once; it was not done.
 
 - A clean build's length depends on the machine: 4 hours 17 minutes for
-  clean build 4 and about six hours for clean build 3 on a slower one.
+  clean build 4, about six hours for clean build 3 on a slower one, and
+  about 3 hours 35 minutes from the tile's synthesis to the end of the
+  top's sign-off in clean build 5's first run (the top's flow 141
+  minutes).
   The largest share is the detailed router's work over the whole die in
   each of the top's five ECO and crossing passes, however few nets a
   pass changes (run record 017, section 12; run record 018, sections 3
   and 4). Bounding it would change the routing and needs a full build to
   judge; none was started.
 - Crossing skew: closed in clean build 2 (27.3 ps at SS, 22.5 ps at FF,
-  limit 30 ps), with 2.7 ps of room at SS. Builds A, B and clean build 1
+  limit 30 ps), with 2.7 ps of room at SS, and in clean build 5's first
+  run with 1.2 ps (28.8 ps at SS). Builds A, B and clean build 1
   missed it (48.6, 35.1 and 40.6 ps); the cause and the fix are in run
   record 017, section 5. The flow's own estimate ran 2.6 to 4.0 ps below
   flat timing in every build.
@@ -194,7 +196,7 @@ Sign-off's pending list (`signoff/pending`) has no row: both levels pass
 | `rtl/` | SystemVerilog RTL, one module per file; `nlpc_pkg.sv` holds the sizes and the pair table |
 | `tb/` | top-level self-checking testbench |
 | `model/` | Python reference model |
-| `tests/cases/` | vectors generated by `tests/cases/gen_vectors.py` |
+| `tests/cases/` | vectors generated by `tests/cases/gen_vectors.py`, and the SLVT check's bad input |
 | `tests/four_state/`, `tests/scan/` | benches of the four-state reset and scan shift simulations |
 | `constraints/` | SDC of each level, modes `func` and `shift` |
 | `flow/` | OpenROAD-flow-scripts configuration and Tcl hooks per level |
@@ -228,14 +230,15 @@ side where they are independent (`scripts/signoff_build.sh`, logs in
 `build/logs`), the sign-off command at both levels and the project's own
 checks: flat timing, the tile views against flat timing, the IR sum, the
 four-state reset, the scan shift through every chain, the four-state
-shift of the tile's and the top's own chains, workload power by corner,
-and the hand-off. It took 3 hours 18 and 3 hours 23 minutes at 8
-threads for clean builds 1 and 2 of release 1.1 (run record 017), 4 hours
-17 minutes for clean build 4 (run record 018), about six hours for clean
-build 3 on a slower machine, and about five hours for release 1.0 (run
-record 014). Stages run again only when the content of their inputs
-changes, and their stamps count paths from the checkout, so a checkout laid
-anew at another path keeps them (builds stamped before commit 33ec624
+shift of the tile's and the top's own chains, the SLVT share of both
+levels' final databases (`make check-slvt-tile check-slvt-top`, at most
+25%), workload power by corner, and the hand-off. It took 3 hours 18
+and 3 hours 23 minutes at 8 threads for clean builds 1 and 2 of release
+1.1 (run record 017), 4 hours 17 minutes for clean build 4 (run record
+018), about six hours for clean build 3 on a slower machine, and about
+five hours for release 1.0 (run record 014). Stages run again only when
+the content of their inputs changes, and their stamps count paths from
+the checkout, so a checkout laid anew at another path keeps them (builds stamped before commit 33ec624
 run once more). `build/` may be a link to a cache folder. `make top-hold-report`
 writes the top's cells by origin and its hold buffers by group.
 
