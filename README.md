@@ -269,7 +269,7 @@ input. The two runs take about two and a half and one and a half
 minutes. `--break` and `--x-leak` (one flop's scan enable moved to
 `rst_n`) make it fail.
 
-The test command, which CI runs (6 passed and 0 failed on a fresh clone of 8ecb57c with an empty HOME, in 12 minutes 14 seconds beside the top's flow of a `make signoff`; 8 minutes 55 seconds alone at b38eba2; later commits change documents alone):
+The test command, which CI runs (7 passed and 0 failed on a fresh clone of 0f809f1 with an empty HOME, in 11 minutes 51 seconds beside the top's flow of a `make signoff`; later commits change documents alone):
 
 ```
 make ci
