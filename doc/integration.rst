@@ -9,8 +9,9 @@ The block is delivered as one hard macro, ``nlpc_top``, of 534.6 x 267.3 um
 with the views listed in the following table. ``make handoff`` rebuilds
 every view from this repository and collects them in ``build/handoff`` with
 their SHA-256 sums. The tile's views serve the macro's own top level and flat
-timing. The figures in these notes come from clean build 2 of release 1.1
-(run record 017), the build from which release 1.1 was signed off.
+timing. The figures in these notes come from clean build 5 (run record
+019, section 3.3), the signed-off layout of the RTL after release 1.1,
+whose ``make signoff`` wrote the hand-off.
 
 =========================================== ==================================================
 View                                        Contents
@@ -64,7 +65,7 @@ west to east.
 The port budgets count from the mean clock arrival at the macro's
 registers, so the chip must balance the framer's and the pulse shaper's
 registers against the insertion delays in the following table, measured on
-the layout of clean build 2 of release 1.1 (run record 017) from the clock pins. ``clk``
+the layout of clean build 5 (run record 019) from the clock pins. ``clk``
 reaches the 16 tile clock pins through a spine of 15 fixed cells
 (specification, section 6.1), and the top's own registers are balanced to
 the tiles' registers behind them.
@@ -72,8 +73,8 @@ the tiles' registers behind them.
 ======== ======================= =======================
 Clock    Mean arrival at SS      Mean arrival at FF
 ======== ======================= =======================
-``clk``  415.6 ps                254.7 ps
-``hclk`` 140.8 ps                81.0 ps
+``clk``  412.8 ps                252.4 ps
+``hclk`` 144.9 ps                83.3 ps
 ======== ======================= =======================
 
 3.2 Port budgets
@@ -130,15 +131,15 @@ The macro has one core supply, VDD, returned on VSS. It is fed from bumps
 over its area at a 50 um pitch for each rail, landing on its M9 straps, as
 ``signoff/nlpc_top.power.toml`` lists them. Static IR drop is shared as 2.5%
 from bump to tile pin and 0.5% inside each tile. The signed-off layout
-drops 1.319% on VDD and 1.388% on VSS at the top and 0.337% and 0.329% inside
-a tile (clean build 2 of release 1.1, run record 017).
+drops 1.317% on VDD and 1.390% on VSS at the top and 0.337% and 0.329% inside
+a tile (clean build 5, run record 019).
 
 4.2 Workload power
 ------------------
 
 The following table gives the power at each corner with the toggle activity
 of the sustained workload run (``clk`` at 1 GHz, ``hclk`` at 400 MHz), and
-the current on VDD (clean build 2 of release 1.1, run record 017). The block's power is that of the top's
+the current on VDD (clean build 5, run record 019). The block's power is that of the top's
 own cells, 16 tiles and the SRAM. The SRAM is taken at the specification's
 4 mW at every corner, an estimate, because the kit's model is a typical
 view alone. All three corners use the routed parasitics of the kit's one
@@ -148,13 +149,13 @@ corner.
 ====== ====== =========== ======== ========= ====== ======== ========
 Corner VDD    Temperature Tile     Top cells SRAM   Block    Current
 ====== ====== =========== ======== ========= ====== ======== ========
-SS     0.63 V 100 C       10.51 mW 15.82 mW  4 mW   188.0 mW 298.5 mA
-TT     0.70 V 25 C        12.64 mW 19.37 mW  4 mW   225.6 mW 322.3 mA
-FF     0.77 V 0 C         16.82 mW 25.32 mW  4 mW   298.4 mW 387.5 mA
+SS     0.63 V 100 C       10.51 mW 16.15 mW  4 mW   188.4 mW 299.0 mA
+TT     0.70 V 25 C        12.64 mW 19.77 mW  4 mW   226.0 mW 322.8 mA
+FF     0.77 V 0 C         16.82 mW 25.88 mW  4 mW   299.0 mW 388.3 mA
 ====== ====== =========== ======== ========= ====== ======== ========
 
 The clock trees take 14% to 15% of the block's power. Sign-off's power run
-at TT gives 228.4 mW for the block, because it counts the SRAM's Liberty
+at TT gives 228.8 mW for the block, because it counts the SRAM's Liberty
 power as well as the 4 mW.
 
 5. Software
@@ -206,25 +207,25 @@ the earlier for hold.
 ``make check-tile-liberty-handoff`` and ``make check-tile-liberty`` time the
 five worst func-mode paths each way between top and tile registers both
 flat and with each view. The following table gives the largest difference
-at each corner on clean build 2 (run record 017), Liberty slack less flat
+at each corner on clean build 5 (run record 019), Liberty slack less flat
 slack, so a positive figure is optimistic. The two checks gave the same
 figures.
 
 ======= ======= ============= =============
 Corner  Check   Into tiles    Out of tiles
 ======= ======= ============= =============
-SS      setup   +3.9 ps       +0.8 ps
-SS      hold    -2.0 ps       +2.9 ps
-FF      setup   +2.0 ps       +2.3 ps
-FF      hold    +0.9 ps       +2.0 ps
+SS      setup   +3.6 ps       -1.6 ps
+SS      hold    -1.8 ps       +3.5 ps
+FF      setup   +1.8 ps       +2.7 ps
+FF      hold    +1.9 ps       +1.6 ps
 ======= ======= ============= =============
 
 The macro's sign-off therefore reads its slack across the tile boundary
-from a view that is optimistic by at most 2.9 ps for hold and 3.9 ps for
+from a view that is optimistic by at most 3.5 ps for hold and 3.6 ps for
 setup. In release 1.0 the views that the flow and sign-off read came from
 ``write_timing_model`` alone, without the derates and with one arc from
 the latest arrival, and were optimistic by up to 37.6 ps (run record 014).
-Flat timing, which binds across the boundary, passes on clean build 2.
+Flat timing, which binds across the boundary, passes on clean build 5.
 
 9. Not checked
 ==============

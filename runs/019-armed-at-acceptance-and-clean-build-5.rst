@@ -184,3 +184,90 @@ the top's flow from the clock tree. Its clock-tree database had the same
 checksum as the first run's (``3515ce9ef30ebe0dec61``). The stamp rule
 was not narrowed, since that changes every stamp and rebuilds both
 levels.
+
+3.3 Second run, commit 0f809f1
+------------------------------
+
+``make signoff`` at 0f809f1, with a clean tree, on the first run's
+folder, from 08:24 to 11:14 (2 hours 50 minutes), ended with
+``signoff_build: PASS``. The tile's stages and the top's synthesis,
+floorplan and placement were kept by their stamps; the top's flow ran
+again from the clock tree in 121 minutes (clock tree 4.1, global route
+12.8, detailed route 14.6, ECO 22.2 and 15.5, crossing passes 14.9, 15.7
+and 15.0, final 6.0 minutes). The global-route database's checksum
+differed from the first run's, but its repair figures, and every figure
+of the ECO and crossing passes, were the same as in the first run.
+
+::
+
+    signoff_build: signoff_tile ended at 08:38:02 with status 0 after 14 min
+    signoff_build: top_flow ended at 10:25:13 with status 0 after 121 min
+    signoff_build: scan_top ended at 10:31:38 with status 0 after 6 min
+    signoff_build: flat_timing ended at 10:40:41 with status 0 after 15 min
+    signoff_build: signoff_top ended at 10:55:41 with status 0 after 30 min
+    signoff_build: handoff ended at 11:11:13 with status 0 after 3 min
+    signoff_build: power_corners ended at 11:14:13 with status 0 after 3 min
+      signoff_tile: SIGNOFF PASS nlpc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+      signoff_top: SIGNOFF PASS nlpc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+      FLAT func  slow setup_ps=21.6 hold_ps=25.8 cross_skew_ps=28.8 result=PASS
+      FLAT func  fast setup_ps=211.7 hold_ps=5.0 cross_skew_ps=22.9 result=PASS
+      slvt_share: PASS, SLVT 0.2% of 25144 cells (limit 25%)      (tile)
+      slvt_share: PASS, SLVT 0.0% of 17204 cells (limit 25%)      (top)
+      ir_sum: VSS top 1.390% + tile 0.329% = 1.719% (at most 3.0%) ok
+    signoff_build: PASS
+
+The FLAT lines are cut as in section 3.1. Every part of the build passed:
+the tile views against flat timing, the tile's hand-off views and their
+comparison, the scan shift of both levels in Verilator and of their own
+chains in four states, the four-state reset, the hand-off, the IR sum and
+power by corner. The top's ``record`` compared with release 1.1's figures
+and passed.
+
+The final stage's setup step took round 0 from +3.4 ps at lane 0's
+``coef_data[8]`` and round 1 from +19.1 ps at lane 0's ``rst_n``, and
+swapped 21 RVT cells to LVT, as in the trial of section 3.2; hold through
+them stayed between 76 and 366 ps. The flow read +20.3 ps after it,
+sign-off +21.0 ps and flat timing +21.6 ps at SS. Every other figure of
+the top's sign-off and of flat timing is the same as in the first run,
+but for power, which moved in its fifth digit:
+
+======================================== ===================== =====================
+Figure                                   Clean build 5, run 1  Clean build 5, run 2
+======================================== ===================== =====================
+Top setup, func, SS / TT / FF            +3.4 / +163.4 /       +21.0 / +163.4 /
+                                         +219.9 ps             +219.9 ps
+Top hold, SS / TT / FF                   +26.4 / +14.9 /       +26.4 / +14.9 /
+                                         +7.8 ps               +7.8 ps
+Flat setup SS, hold FF                   +2.9, +5.0 ps         +21.6, +5.0 ps
+Top leakage at TT (sign-off)             147.23 uW             147.28 uW
+Block at TT (sign-off)                   228.8 mW              228.8 mW
+======================================== ===================== =====================
+
+Figures of the second run that the first did not reach: VDD drop 1.317%
+at the top and 0.337% in a tile (1.654% in all, at most 3.0%); the top's
+own cells at TT 19.77 mW, 7.66 mW of it in the clock tree; the block
+226.0 mW with the SRAM at the specification's 4 mW, 228.8 mW with its
+Liberty power (``scripts/power_corners.sh``); the tile's hand-off views
+against flat timing. The four-state reset took 1 min 35 s and the top's
+scan shift 6 min 23 s. The tile views, against flat timing of the five
+worst func-mode paths each way, were optimistic by at most 3.6 ps for
+setup and 3.5 ps for hold in both runs, and the hand-off's views gave the
+same figures (SS setup +3.6 into and -1.6 out of the tiles, hold -1.8 and
++3.5; FF setup +1.8 and +2.7, hold +1.9 and +1.6 ps).
+
+``make top-picture`` on this run's final database drew the same picture,
+pixel for pixel, as on the first run's: the swaps keep every outline.
+
+4. Recording
+============
+
+``runs/signoff.csv`` held release 1.1's figures of the top. ``signoff
+run signoff/nlpc_top.toml --record`` and ``signoff run
+signoff/nlpc_tile.toml --record``, each with its own ``--out``, on the
+folder of section 3.3 at commit 9a9a6c2 (documents alone after 0f809f1)
+gave SIGNOFF PASS at both levels (29 and 27 passed, ``record`` not
+compared). The tile's rows did not change. The top's changed in setup
+slack (0.024223 to 0.021014 ns), hold slack (0.010212 to 0.007831 ns),
+power (228.4 to 228.808 mW), cell area (2771.76 to 2793.6 um2), wire
+length (371,736 to 372,114 um), synthesized cells (9,471 to 9,474) and
+timed endpoints (24,457 to 24,463).

@@ -329,6 +329,19 @@ after the stage named. Cells are logic cells (no taps or fill).
      - n/a
      - 17,204
      - 142,899 (die)
+   * - 019
+     - ``nlpc_top``
+     - clean build 5, second run (0f809f1, with those swaps) to GDS,
+       ``make signoff`` on the same folder from the clock tree: SIGNOFF
+       PASS at both levels with ``record``, every own check passed;
+       ``runs/signoff.csv`` recorded from it
+     - +20.3 (flow), +21.0 (sign-off)
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 17,204
+     - 142,899 (die)
 
 2. Records
 ==========
@@ -389,5 +402,6 @@ after the stage named. Cells are logic cells (no taps or fill).
   clean build 4.
 * ``019-armed-at-acceptance-and-clean-build-5.rst``: ARMED ending at the
   edge that accepts a marker and its test, the SLVT share on both final
-  databases, clean build 5 of the mended RTL and the final stage's setup
-  swaps.
+  databases, clean build 5 of the mended RTL in two runs, the final
+  stage's setup swaps, and the recording of ``runs/signoff.csv`` from the
+  second run.

@@ -19,17 +19,17 @@ nlpc_top,bench_latency_cycles,9
 nlpc_top,bench_symbols_per_cycle,16
 nlpc_top,bench_workload_end_ns,3509.7
 nlpc_top,bench_workload_start_ns,509.7
-nlpc_top,cell_area_um2,2771.76
+nlpc_top,cell_area_um2,2793.6
 nlpc_top,core_area_um2,141171
 nlpc_top,die_area_um2,142899
 nlpc_top,die_aspect_ratio,2
 nlpc_top,excepted_endpoints,358
 nlpc_top,exceptions,12
-nlpc_top,hold_slack_ns,0.010212
+nlpc_top,hold_slack_ns,0.007831
 nlpc_top,max_delays_ns,1
 nlpc_top,period_ns,1
-nlpc_top,power_mw,228.4
-nlpc_top,setup_slack_ns,0.024223
-nlpc_top,synth_cells,9471
-nlpc_top,timed_endpoints,24457
-nlpc_top,wire_length_um,371736
+nlpc_top,power_mw,228.808
+nlpc_top,setup_slack_ns,0.021014
+nlpc_top,synth_cells,9474
+nlpc_top,timed_endpoints,24463
+nlpc_top,wire_length_um,372114

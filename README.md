@@ -11,17 +11,17 @@ slave with its clock crossing, the coefficient SRAM and its loader.
 ![Routed nlpc_top](doc/images/nlpc_top_routed.png)
 
 *The routed top level of clean build 5 (run record 019), drawn by the
-recipe of `make top-picture` from the final database of its first run
-(commit de18b3c): 534.6 x 267.3 um, lanes 0 to 15 in two rows of eight,
+recipe of `make top-picture` from the final database of its second run
+(commit 0f809f1): 534.6 x 267.3 um, lanes 0 to 15 in two rows of eight,
 the SRAM at the east edge, M1 to M7 shown. The placed top of release 1.0
 is in `doc/images/nlpc_top_placed.png` and the routed tile in
 `doc/images/nlpc_tile_routed.png`.*
 
 ## Status
 
-The figures below come from commit de18b3c (clean build 5, first run);
-the commits after it up to this one change the final stage's swaps
-(0f809f1) and documents.
+The figures below come from commit 0f809f1 (clean build 5, second run,
+run record 019); the commits after it change documents and
+`runs/signoff.csv` alone.
 
 The RTL was mended after release 1.1 at commit 65a1e1a: the armed state
 now ends at the edge that accepts a marker, so that no STATUS read shows
@@ -34,27 +34,22 @@ the mend, so the block was laid out again by a full run of the flow,
 clean build 5. The flow holds no ECO script or patch bound to one
 layout, so none was set aside.
 
-Clean build 5 ran `make signoff` at commit de18b3c on a new machine from
-an empty build folder, whose tile stages `make tile-final tile-views`
-had just built from the same inputs (run record 019, section 3). The
-tile and the top's flow, the top's sign-off and every own check that
-ran passed, but for one check: at `nlpc_tile` SIGNOFF PASS (28 passed);
-at `nlpc_top` 29 checks passed and `record` failed on setup slack alone,
-+3.4 ps at SS against release 1.1's recorded +24.2 ps, 20.8 ps off where
-20 ps is allowed. Flat timing, the tile views against flat timing, the
-scan shift in both simulators, the four-state reset and the SLVT share
-passed. The hand-off, the IR sum and power were not run: the build was
-stopped for the change below.
-
-The worst path is the loader's coefficient broadcast from the east
-column to lane 0, on RVT repeaters. Commit 0f809f1 adds a setup step to
-the final stage's same-footprint flavor swaps: RVT to LVT on the data
-cells of paths under 20 ps of setup at SS, each kept only while hold
-through it stays at 10 ps. On a copy of the first run's filled database
-it swapped 21 cells and gave +20.3 ps at SS with hold unchanged (run
-record 019, section 3). `make signoff` at 0f809f1 on clean build 5's
-folder had not ended when this commit was written, so the layout of the
-mended RTL is not yet signed off.
+**The mended RTL is signed off at commit 0f809f1**: `make signoff` on
+clean build 5's folder ended with `signoff_build: PASS`, SIGNOFF PASS at
+`nlpc_tile` (28 passed) and at `nlpc_top` (30 passed, `record` among
+them), and every own check passed: flat timing, the tile views and the
+hand-off's tile views against flat timing, the scan shift in both
+simulators, the four-state reset, the SLVT share of both levels, the IR
+sum, power by corner and the hand-off (run record 019, section 3.3). The
+first run of clean build 5, at de18b3c, had failed `record` at the top
+on setup slack alone (+3.4 ps at SS, 20.8 ps below release 1.1's
+figure, where 20 ps is allowed). Commit 0f809f1 added a setup step to
+the final stage's same-footprint flavor swaps, RVT to LVT on the data
+cells of paths under 20 ps of setup at SS while hold through each cell
+stays at 10 ps; it swapped 21 cells on the loader's broadcast and reset
+paths to lane 0 and gave +21.0 ps at SS. `runs/signoff.csv` was then
+recorded from this build (run record 019, section 4). No release was
+cut from it: release 1.1 remains the last release.
 
 **Release 1.1** is commit cc25549, signed off on clean build 2 of commit
 97cfe76: SIGNOFF PASS at `nlpc_tile` (28 passed) and `nlpc_top` (30
@@ -71,31 +66,33 @@ and 017 hold the trials and builds.
 with their own integration notes there. The repository holds no release
 tag.
 
-| Figure | Specification or 1.1 target | Release 1.0 | Release 1.1: clean build 2 (97cfe76) | Clean build 5, first run (de18b3c) |
+| Figure | Specification or 1.1 target | Release 1.0 | Release 1.1: clean build 2 (97cfe76) | Clean build 5, second run (0f809f1) |
 |---|---|---|---|---|
 | `clk` mean arrival at the top's registers, SS / FF | at most 450 / 280 ps | 742.4 / 449.5 ps | 415.6 / 254.7 ps | 412.8 / 252.4 ps |
 | Hold buffers at the top | at most 3,500 | 8,636 | 616 | 681 |
 | Placed cells at the top | at most 20,000 | 25,525 | 17,109 | 17,204 |
 | Clock tree buffers at the top | | 1,849 | 1,759 | 1,842 |
-| Workload power at TT: top's cells / of it clock / block | all lower than 1.0 | 24.47 / 9.40 / 233.5 mW | 19.37 / 7.24 / 228.4 mW | not run / not run / 228.8 mW |
-| Top setup, func, SS / TT / FF | met | +32.0 / +166.7 / +240.4 ps | +24.2 / +196.7 / +272.6 ps | +3.4 / +163.4 / +219.9 ps |
+| Workload power at TT: top's cells / of it clock / block | all lower than 1.0 | 24.47 / 9.40 / 233.5 mW | 19.37 / 7.24 / 228.4 mW | 19.77 / 7.66 / 228.8 mW |
+| Top setup, func, SS / TT / FF | met | +32.0 / +166.7 / +240.4 ps | +24.2 / +196.7 / +272.6 ps | +21.0 / +163.4 / +219.9 ps |
 | Top hold, both modes, SS / TT / FF | met | +25.2 / +17.5 / +8.7 ps | +26.0 / +18.0 / +10.2 ps | +26.4 / +14.9 / +7.8 ps |
 | Top port skew | at most 50 ps | 40.3 ps | 25.3 ps | 17.1 ps |
 | Top clock-pin slew | at most 60 ps at TT | 36.7 ps | 37.3 ps | 47.5 ps |
 | Top slew | at most 320 ps | 309.3 ps SS | 301.3 ps SS | 308.5 ps SS |
-| Flat timing, setup SS / hold FF | met | +27.3 / +7.8 ps | +23.8 / +5.3 ps | +2.9 / +5.0 ps |
+| Flat timing, setup SS / hold FF | met | +27.3 / +7.8 ps | +23.8 / +5.3 ps | +21.6 / +5.0 ps |
 | Crossing-register skew, SS / FF | at most 30 ps | 27.2 / 24.8 ps | 27.3 / 22.5 ps | 28.8 / 22.9 ps |
 | IR drop at the top | at most 2.5% | 1.395% | 1.388% | 1.390% |
 | SLVT share, tile / top | at most 25% at each level | 0.2% / 0.0% | not measured on the final databases | 0.2% / 0.0% (41 of 25,144; 3 of 17,204 cells) |
-| Scan shift of the top | pass, under its time-out | PASS, 69 min (Icarus) | PASS, 6 min (Verilator) | PASS, 6 min 57 s (Verilator); four-state PASS, 1 min 45 s |
-| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS in the recording and release runs | 29 passed, `record` failed on setup slack |
-| Sign-off of the tile | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, and in the release run | SIGNOFF PASS |
+| Scan shift of the top | pass, under its time-out | PASS, 69 min (Icarus) | PASS, 6 min (Verilator) | PASS, 6 min 23 s (Verilator); four-state PASS, 1 min 35 s |
+| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS in the recording and release runs | SIGNOFF PASS (30 passed, with `record`), and in the recording run |
+| Sign-off of the tile | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, and in the release run | SIGNOFF PASS, and in the recording run |
 
-Clean build 5's first run meets every target of release 1.1 and every
-limit that it measured, but gives up setup margin: +3.4 ps at SS in the
-top's sign-off and +2.9 ps in flat timing, where release 1.1 had +24.2
-and +23.8 ps, and the crossing skew at SS has 1.2 ps of room. Release
-1.0's SLVT share is that of run record 014.
+Clean build 5's second run meets every target of release 1.1 and every
+limit. Against release 1.1 it has 3.2 ps less setup margin at SS
+(+21.0 ps), 2.4 ps less hold margin at FF (+7.8 ps), 65 hold buffers
+more, and 1.2 ps of room in the crossing skew at SS. Its first run, at
+de18b3c, had the same figures but for setup (+3.4 ps at SS, +2.9 ps
+flat) and the parts that it did not run (run record 019, section 3.1).
+Release 1.0's SLVT share is that of run record 014.
 
 Figures that rest on estimates: everything on the SRAM's paths and power,
 whose kit view is typical only (derated by 10% for timing, and counted at
@@ -110,25 +107,23 @@ FF with its comparison against flat timing; the top's constraints of modes
 `func` and `shift` at SS and FF with every figure resolved, and the clock
 arrivals they rest on; the pin order; and the flat timing reports.
 `doc/integration.rst` tells how to place, clock, power and time the macro,
-with the figures of clean build 2 of release 1.1 (run record 017), whose
-`make signoff` wrote the hand-off in its build folder. Clean build 5 has
-not yet written a hand-off.
+with the figures of clean build 5's second run (run record 019), whose
+`make signoff` wrote the hand-off in its build folder.
 
 ## Open items
 
 Sign-off's pending list (`signoff/pending`) has no row. The following are
 open or listed as weaknesses.
 
-- The layout of the mended RTL is not yet signed off: clean build 5's
-  first run failed `record` at the top on setup slack (+3.4 ps at SS),
-  and `make signoff` at 0f809f1, with the final stage's setup swaps, was
-  still running when this commit was written (run record 019, section 3).
 - Setup margin: the loader's coefficient broadcast from the east column
   to lane 0 crosses the die on repeaters that placement and repair
   sized. The ECO repairs setup to 25 ps on global-route parasitics, and
   the routes and the three crossing passes after it move wires and clock
-  arrivals. In clean build 5's first run this path kept +3.4 ps at SS
-  (+2.9 ps flat).
+  arrivals. In clean build 5 this path kept +3.4 ps at SS (+2.9 ps flat)
+  before the final stage's setup swaps and +21.0 ps (+21.6 ps flat) after
+  them. The swaps are bounded by the LVT cells' speed and by hold through
+  each cell; a path that they cannot bring to 20 ps is left as it is, and
+  only `record` and the slack itself then judge it.
 - The stage stamps count every project file named in a sourced Tcl
   file's text, comments included. `flow/nlpc_top/cross.tcl`, which the
   clock-tree stage sources, names `vt.tcl` in a comment, so a change to
@@ -140,15 +135,16 @@ open or listed as weaknesses.
   clean build 4, about six hours for clean build 3 on a slower one, and
   about 3 hours 35 minutes from the tile's synthesis to the end of the
   top's sign-off in clean build 5's first run (the top's flow 141
-  minutes).
+  minutes), and 2 hours 50 minutes for its second run from the top's
+  clock tree.
   The largest share is the detailed router's work over the whole die in
   each of the top's five ECO and crossing passes, however few nets a
   pass changes (run record 017, section 12; run record 018, sections 3
   and 4). Bounding it would change the routing and needs a full build to
   judge; none was started.
 - Crossing skew: closed in clean build 2 (27.3 ps at SS, 22.5 ps at FF,
-  limit 30 ps), with 2.7 ps of room at SS, and in clean build 5's first
-  run with 1.2 ps (28.8 ps at SS). Builds A, B and clean build 1
+  limit 30 ps), with 2.7 ps of room at SS, and in clean build 5 with
+  1.2 ps (28.8 ps at SS). Builds A, B and clean build 1
   missed it (48.6, 35.1 and 40.6 ps); the cause and the fix are in run
   record 017, section 5. The flow's own estimate ran 2.6 to 4.0 ps below
   flat timing in every build.
