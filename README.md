@@ -265,7 +265,7 @@ input. The two runs take about two and a half and one and a half
 minutes. `--break` and `--x-leak` (one flop's scan enable moved to
 `rst_n`) make it fail.
 
-The test command, which CI runs (7 passed and 0 failed on a fresh clone of 0f809f1 with an empty HOME, in 11 minutes 51 seconds beside the top's flow of a `make signoff`; later commits change documents alone):
+The test command, which CI runs (7 passed and 0 failed on a fresh clone of 285c863 with an empty HOME, in 8 minutes 28 seconds on an otherwise idle machine; later commits change documents alone):
 
 ```
 make ci
